@@ -1,0 +1,469 @@
+Bonito-HCF specification
+========================
+
+Bonito-HCF finds Lambda and Xi-minus decays in one azimuthal sector of a fixed-target tracker. It is a
+hard macro in IHP SG13G2 that runs at 140 MHz, and eight copies of it stand side by side in one row of the
+online reconstruction processor. Each copy takes one sector event at a time from the upstream fitter,
+pairs every proton with every negative pion, keeps the pairs that meet near each other downstream of the
+target and whose invariant mass lies in the Lambda window, turns each Lambda into a straight line, and pairs
+those lines with the pions again to find Xi-minus candidates. Results leave on a credit-controlled chain
+that passes through every copy from west to east.
+
+This document fixes the number formats, the arithmetic, the cycle behaviour of each unit, the resets, and
+the floorplan and clocking. The ports, the records and the register map are given in *Bonito-HCF
+interface*. The C reference model in ``model/`` computes exactly what this document defines, and the
+testbench compares the RTL with it bit for bit.
+
+Coordinates and units
+---------------------
+
+The beam runs along +z. The reference plane of every track line is z = 0, which is the target plane. A
+track is a straight line in the sector's frame::
+
+    x(z) = x + tx * z
+    y(z) = y + ty * z
+
+Every narrowing in this document is an arithmetic shift right, which truncates toward minus infinity
+(written ``>>>``), or a floor division. Where a narrowed value does not fit its field, the rule at that
+step says what happens. No step rounds.
+
+Track record
+------------
+
+A track record is 128 bits, eight 16-bit fields from bit 0 upwards. The low half (bits 63:0) holds the
+geometry and the high half (bits 127:64) the four-momentum under the track's species hypothesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Type
+     - LSB
+     - Range
+   * - x
+     - 15:0
+     - signed
+     - 1/16 mm
+     - -2048 to 2047.9375 mm
+   * - y
+     - 31:16
+     - signed
+     - 1/16 mm
+     - -2048 to 2047.9375 mm
+   * - tx
+     - 47:32
+     - signed
+     - 2\ :sup:`-14`
+     - -2 to 1.99994
+   * - ty
+     - 63:48
+     - signed
+     - 2\ :sup:`-14`
+     - -2 to 1.99994
+   * - px
+     - 79:64
+     - signed
+     - 1 MeV/c
+     - -32768 to 32767 MeV/c
+   * - py
+     - 95:80
+     - signed
+     - 1 MeV/c
+     - -32768 to 32767 MeV/c
+   * - pz
+     - 111:96
+     - unsigned
+     - 1 MeV/c
+     - 0 to 65535 MeV/c
+   * - E
+     - 127:112
+     - unsigned
+     - 1 MeV
+     - 0 to 65535 MeV
+
+A Lambda line uses the same layout with its own momentum scale. Its x, y, tx and ty have the track formats
+above. Its px, py, pz and E have an LSB of 2 MeV, because the sum of two tracks' fields needs 17 bits.
+
+Configuration formats
+---------------------
+
+The cuts and windows are set through the registers (see *Bonito-HCF interface*, Register map). Each has
+a Lambda-pass value and an Xi-pass value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - LSB
+     - Meaning
+   * - DCA2
+     - 16 unsigned
+     - 1/256 mm\ :sup:`2`
+     - Largest squared distance of closest approach
+   * - ZLO
+     - 16 unsigned
+     - 1/4 mm
+     - Lower downstream cut on the decay point
+   * - ZHI
+     - 16 unsigned
+     - 1/4 mm
+     - Upper downstream cut on the decay point
+   * - M2LO, M2HI
+     - 32 unsigned
+     - 1 MeV\ :sup:`2`
+     - Mass-squared window, both ends included
+
+Pair test
+---------
+
+A prefilter lane tests one pair of lines per cycle: the held line L (a proton in the Lambda pass, a Lambda
+line in the Xi pass) against the streamed pion line P. The distance between the two lines is measured in the
+transverse plane at equal z. It is smallest at z* = -dot / S, where it equals \|cross\| / sqrt(S). The
+lane tests this without division.
+
+Difference of the lines, each 17 bits signed::
+
+    dx  = L.x  - P.x          LSB 1/16 mm
+    dy  = L.y  - P.y
+    dtx = L.tx - P.tx         LSB 2^-14
+    dty = L.ty - P.ty
+
+Products and sums, exact (35 bits signed, S 34 bits unsigned)::
+
+    cross = dx * dty - dy * dtx      LSB 2^-18 mm
+    dot   = dx * dtx + dy * dty      LSB 2^-18 mm
+    S     = dtx * dtx + dty * dty    LSB 2^-28
+
+Narrowing to multiplier width::
+
+    Sn     = S >>> 12                LSB 2^-16, must be below 2^18
+    crossn = cross >>> 12            LSB 2^-6 mm, must lie in -2^17 .. 2^17 - 1
+    cross2 = crossn * crossn         LSB 2^-12 mm^2 (36 bits unsigned)
+
+The pair passes when all of the following hold, with the pass's own DCA2, ZLO and ZHI:
+
+1. Sn is not 0 (parallel lines fail) and is below 2\ :sup:`18`.
+2. crossn lies in -2\ :sup:`17` to 2\ :sup:`17` - 1.
+3. cross2 * 2\ :sup:`12` <= DCA2 * Sn (the squared distance of closest approach is within the cut).
+4. ZLO * Sn <= -dot <= ZHIeff * Sn (the decay point lies between the downstream cuts).
+
+In the Lambda pass ZHIeff is ZHI. In the Xi pass ZHIeff is the smaller of ZHI and the vertex z of the lane's
+Lambda, because the Xi-minus must decay upstream of its Lambda. In the Xi pass a lane also skips the pair of
+a Lambda and its own daughter pion. All comparisons are made at full width, so steps 3 and 4 lose nothing.
+The pair test has ten multipliers, of which three are squares (dtx\ :sup:`2`, dty\ :sup:`2`,
+crossn\ :sup:`2`).
+
+Invariant mass
+--------------
+
+The mass unit sums the two four-momenta and compares the mass squared with the pass's window::
+
+    E  = E1 + E2
+    Px = px1 + px2,  Py = py1 + py2,  Pz = pz1 + pz2
+    m2 = E*E - Px*Px - Py*Py - Pz*Pz             LSB 1 MeV^2, signed
+
+In the Lambda pass the first operand is the proton. In the Xi pass it is the Lambda line, whose momentum and
+energy fields are doubled (shifted left by one) to bring them to the 1 MeV scale before the sum. Every sum is
+exact in 18 bits, and m2 is exact in 38 bits signed. The pair is a candidate when M2LO <= m2 <= M2HI. The
+unit has four squares.
+
+Candidate order
+---------------
+
+Candidates are numbered in the order in which the lanes see them. A pass runs in groups of ``LANES`` held
+lines: group g holds lines g*LANES to g*LANES + LANES - 1 (fewer in the last group). Within a group every
+pion passes in pion order, and for each pion the lanes are taken in lane order. So the order of candidates
+is the order of (group, pion, lane). Pions are numbered 0, 1, 2 and so on in the order in which they arrive,
+and protons likewise. The k-th Lambda of an event (from 0) has Lambda index k. A Lambda beyond the 64th of an
+event is dropped and counted, and is not built, reported or used in the Xi pass.
+
+The reference model takes ``LANES`` as an input, because the order depends on it.
+
+Lambda line
+-----------
+
+For each Lambda, the candidate builder re-reads both daughter records (proton p, pion q) and computes
+the decay vertex and the Lambda line. It uses dx, dy, dtx, dty, dot and S exactly as the pair test, with p
+as L and q as P.
+
+Vertex z, LSB 1/4 mm, 16 bits unsigned::
+
+    vz = floor(-dot * 2^12 / S), limited to 0 .. 65535
+
+Vertex x and y, the mean of the two lines at vz, LSB 1/16 mm, 16 bits signed::
+
+    vx = ((p.x + q.x) * 2^12 + (p.tx + q.tx) * vz) >>> 13, limited to -32768 .. 32767
+    vy = ((p.y + q.y) * 2^12 + (p.ty + q.ty) * vz) >>> 13, limited likewise
+
+Summed momentum, 17 bits, at 1 MeV::
+
+    Px = p.px + q.px,  Py = p.py + q.py,  Pz = p.pz + q.pz,  E = p.E + q.E
+
+Lambda slopes, LSB 2\ :sup:`-14`, 16 bits signed. When Pz is 0 both slopes are 0::
+
+    tx = floor(Px * 2^14 / Pz), limited to -32768 .. 32767
+    ty = floor(Py * 2^14 / Pz), limited likewise
+
+Lambda position at z = 0, LSB 1/16 mm::
+
+    x = ((vx * 2^12) - tx * vz) >>> 12, limited to -32768 .. 32767
+    y = ((vy * 2^12) - ty * vz) >>> 12, limited likewise
+
+Lambda momentum and energy at 2 MeV::
+
+    px = Px >>> 1,  py = Py >>> 1,  pz = Pz >>> 1,  E = E >>> 1
+
+"Limited" clamps the value to the range given. The quotients are floor divisions, so a negative quotient
+with a remainder is rounded down. The builder stores the line in the Lambda store, records the daughter
+pion index and vz in its table, and sends a Lambda record to the result buffer.
+
+Mass code
+---------
+
+A record carries the candidate's mass squared as a 20-bit code, floor(m2 / 16) limited to 0 .. 2\ :sup:`20` -
+1, so its LSB is 16 MeV\ :sup:`2`. A candidate's m2 lies inside a window of unsigned bounds, so it is never
+negative.
+
+Event flow
+----------
+
+An event runs through the block in these steps. The numbers are for ``LANES`` = 2.
+
+1. The loader writes the event into the free track bank. Protons go upward from address 0 and pions
+   downward from address 255. A record of kind "other" is dropped and counted. A proton or pion that finds
+   all 256 places taken is dropped and counted as overflow. A marker record stores nothing. The record that
+   carries ``last`` closes the event, whatever its kind, and the loader hands the bank to the finder.
+2. At the start of the Lambda pass, the active configuration is loaded from the shadow registers if a commit
+   is pending (see *Bonito-HCF interface*, Configuration updates), and the event keeps that configuration to
+   its end.
+3. Lambda pass. For each group, the scheduler reads ``LANES`` protons (one bank read each), then streams every
+   pion past all lanes, one a cycle. Pairs that pass the lane test enter the pair queue with both
+   four-momenta, the mass unit tests them, and each Lambda's daughter indices enter the Lambda FIFO.
+4. The candidate builder takes Lambdas from the FIFO in order, re-reads both daughters, computes the line
+   and stores it.
+5. When every pair of the Lambda pass has left the mass unit, the Lambda count is final and the Xi pass
+   begins. For each group, the lanes hold Lambda lines, which are read from the Lambda store while the
+   previous group streams, and the pions stream again. A group starts only when all of its Lambdas are built.
+6. When the last Xi pair has left the mass unit and the builder is idle, the end-of-event record is sent
+   to the result buffer and the bank is released to the loader.
+
+An event with no proton, no pion or no Lambda still gives its end-of-event record. An event with no Lambda
+has no Xi pass.
+
+Cycle behaviour
+---------------
+
+Track banks
+^^^^^^^^^^^
+
+Each bank has two 256x64 SRAMs, one for each record half, and a single port. An SRAM is enabled only in a
+cycle in which a read or write is issued, so a stalled read is never repeated. Its address, data and enables
+are registered in the channel beside its pins, and its read data are registered there again one cycle after
+the SRAM gives them. A read issued in cycle n therefore delivers its record to the scheduler in cycle n + 3
+(address register, SRAM, output register).
+
+Bank port arbitration
+^^^^^^^^^^^^^^^^^^^^^
+
+The loader uses only the bank that it owns. The finder's bank port serves, in order of priority:
+
+1. a daughter read of the candidate builder,
+2. a proton read of the scheduler,
+3. a pion read of the scheduler.
+
+A builder read delays the pion stream by one cycle. The builder's read data land in its own capture
+register and do not depend on the lane enable, so a full pair queue can never wait on the builder.
+
+Lanes, enable and skid buffer
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The lanes and the pion delay line advance together on one registered enable. The enable is low while the
+pair queue holds more than its depth less the pairs that can still arrive (``LANES`` pairs for each cycle of
+the enable's register delay). So no pair is ever dropped. When the enable is low the scheduler issues no
+pion read, and the reads already in flight (up to three) land in a skid buffer at the pion register, from
+which they enter the lanes, in order, once the enable returns.
+
+Groups
+^^^^^^
+
+A group boundary travels down each lane with its pairs. Each lane keeps the momentum of its current and of
+its previous held line, and a pair takes the momentum of its own group. This is enough only if no lane holds
+pairs of three groups at once, so a group occupies at least ``LANE_DEPTH`` lane advances between its start
+and the next group's start at the lane input. A short group is padded with empty slots, and empty slots,
+like pions, count only in cycles in which the enable is high. The padding costs nothing for groups of more
+pions than the lane depth.
+
+Lambda FIFO and builder
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The Lambda FIFO holds up to 64 entries (each a proton index and a pion index), so the mass unit never waits
+on the builder. The builder needs two bank reads and one division of up to 47 by 34 bits, and takes about
+100 cycles a Lambda, which overlaps the Lambda pass.
+
+Result buffer and chain
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Lambda records come from the builder and Xi records from the mass unit. When both are ready in the same
+cycle the Lambda record is written first. The result buffer stops the mass unit when it is full, which
+backs up through the pair queue to the lane enable. The chain merge takes records from the chain input and
+from the result buffer in turn (see *Bonito-HCF interface*, Chain).
+
+Bank release
+^^^^^^^^^^^^
+
+The bank is released to the loader when the Xi pass has read its last pion, the builder is idle and the
+end-of-event record is written. A bank released in cycle n can receive the loader's first write in
+cycle n + 1.
+
+Cycle budget
+^^^^^^^^^^^^
+
+For the reference event (64 protons, 128 pions, 16 Lambdas) with two lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Lambda pass, 32 groups of 2 proton reads and 128 pion reads
+     - 4,160
+   * - Daughter reads of the builder, two for each Lambda
+     - 32
+   * - Xi pass, 8 groups of 128 pion reads
+     - 1,024
+   * - Drain between the passes, pipeline drain, results, end-of-event record
+     - about 100
+   * - Total
+     - about 5,320
+
+The next event loads into the other bank during this time, so the event period in a steady stream equals
+this total. The limit is 5,600 cycles.
+
+Resets
+------
+
+The block has two resets, one for each clock. Both clocks must run while either reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clock
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+     - Loader, banks' control, scheduler, lanes' valid bits, queue, mass unit, builder, Lambda store table
+       valid bits, result buffer, chain merge and credit counter, registers and counters
+   * - ``aresetn``
+     - ``aclk``
+     - 4 ``aclk`` cycles
+     - AXI slave
+
+Each reset pin is sampled by a two-flop synchronizer that asserts and releases on its own clock's rising
+edge. ``test_mode`` bypasses both synchronizers, so that a tester controls the resets directly.
+
+The core synchronizer's output is the core's early reset. The core's internal reset follows it by three
+``clk`` cycles. The AXI slave drops its ready outputs at the first ``aclk`` edge that sees the early reset,
+which comes before the internal reset asserts, so no AXI transfer is accepted while the core is in reset.
+
+The AXI access crossing (request and acknowledge toggles in both domains) is cleared when either internal
+reset is asserted, and restarts from that cleared state. This is what each reset alone does:
+
+- ``rst_n`` alone clears the whole core, so every event in the block is lost, ``trk_in_ready`` is low, no
+  record is sent and no credit is returned. The cuts, windows and counters return to their reset values.
+  An AXI access that was accepted and not yet answered is answered once, with SLVERR, and has not acted.
+  The AXI slave accepts nothing more until the core's internal reset has been released.
+- ``aresetn`` alone clears the AXI slave and the access crossing. An access in progress is abandoned without
+  a response, as AXI4 requires of a master that is reset with its slave. An access whose write had already
+  reached the core has acted once. The core, its configuration and its counters are kept.
+
+Every copy of a row shares one ``rst_n`` and one ``aresetn``, because the chain's credit count is only
+consistent when both ends of a link are reset together.
+
+Floorplan and clocking
+----------------------
+
+Size
+^^^^
+
+The outline is a rectangle whose height is 1.25 times its width, sized so that standard cells and SRAMs
+fill 56% of the core. It is fixed at RTL freeze from the measured standard-cell area after routing. The
+first plan takes 1,180,000 um\ :sup:`2` of cells (with scan flops, the clock tree and repair) and
+473,700 um\ :sup:`2` of SRAM (four 784.48 x 118.78 um and two 784.48 x 64.36 um), so the core is about
+(1,180,000 + 473,700) / 0.56 = 2,953,000 um\ :sup:`2`, 1,537 um wide and 1,921 um high.
+
+Regions
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - SRAM column
+     - North-west, 100 um in from the west core edge
+     - From north to south: Lambda low, Lambda high, bank B low, bank B high, bank A low, bank A high, pins
+       facing south, each over a channel that holds only its own registers, tie cells and hold buffers
+   * - Write corridor
+     - Between the west core edge and the column
+     - The loader's write bus up to the bank channels, which it enters at their west mouths
+   * - Control region
+     - East of the column
+     - Pair queue, mass unit, Lambda FIFO, candidate builder, AXI slave and registers at the north edge
+   * - Lane region
+     - Full width below the column
+     - Lane 0 in the west half, lane 1 in the east half, the pion register and skid buffer at the column's
+       south-east corner and the delay line between the lanes
+   * - Chain strip
+     - Along the south edge
+     - Chain input registers at the west edge, output registers at the east edge, merge and result buffer in
+       the middle, the loader under the track pins
+
+The SRAMs' clock-to-output time is 5.22 ns at the slow corner, so each SRAM's read data are registered in
+the channel directly south of it, and go on to the lanes one cycle later. Read data leave each channel at
+its east mouth and write data enter at its west mouth.
+
+Clocks
+^^^^^^
+
+``clk`` runs at 7.14 ns and ``aclk`` at 14.28 ns, a synchronous divide-by-2 of ``clk`` whose rising edges are
+aligned with ``clk``'s. Paths between them are single-cycle paths of 7.14 ns. Both enter at the north edge.
+Insertion delay is at most 2.7 ns and skew at most 0.6 ns at the slow corner, measured over every register
+and SRAM clock pin. The ``aclk`` tree is balanced to the ``clk`` tree. The chain port registers hang on a
+short branch of the tree.
+
+The SRAM inputs need up to 1.05 ns of hold at the slow corner. The SRAM clock pins are clocked at most
+0.3 ns ahead of the channel registers, so that the SRAMs stay within the skew limit with room for tree
+imbalance, and the remaining hold is met by delay cells on the SRAM address, data and enable inputs. Each
+channel reserves room for them. The read path does not need an earlier SRAM clock: 7.14 - 1.05 x 5.22 - 0.21
+leaves about 1.45 ns for wire and setup.
+
+Clock gates sit in every unit that has a natural enable (lane advance, FIFO writes, register writes, table
+writes). Each gate's test enable is driven by ``scan_en``.
+
+Test
+^^^^
+
+Full scan uses eight chains. Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``aclk`` flops, so no chain
+crosses clocks, and no chain ends on a synchronizer's first stage. The scan ports stand in the RTL, where
+``scan_out`` is tied low, and the chains are stitched after placement. In ``shift`` mode both clocks run at
+40 ns, and the chip must bypass its ``aclk`` divider.
+
+Power
+^^^^^
+
+The grid uses Metal5 straps joined to TopMetal1 straps, which are the macro's supply pins. A macro grid puts
+Metal5 straps across each SRAM inside every band of its Metal4 supply pins. Signals use Metal1 to Metal5.
+The static drop inside the macro is at most 2% per rail, which leaves 1% for the chip's grid above it.
+
+Sizing
+------
+
+``LANES`` is 2 or 3, because one lane takes about 10,400 cycles for the reference event and can never meet
+the 5,600-cycle limit. The first synthesis counts cells with both, and ``LANES`` is set to the one nearer the
+planned 33,000 cells. The counts are recorded in *Bonito-HCF run records*.

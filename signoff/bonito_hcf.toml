@@ -1,0 +1,45 @@
+# Bonito-HCF macro sign-off
+
+include = "signoff/bonito_hcf.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "aclk"]]
+patience = 4
+
+[files]
+synth = "build/bonito_hcf/1_synth.v"
+odb = "build/bonito_hcf/6_final.odb"
+gds = "build/bonito_hcf/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bonito_hcf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bonito_hcf.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "each reset pin enters a two-flop synchronizer on its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both synchronizers, so the tester drives the resets directly"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains are stitched after placement"
