@@ -32,3 +32,18 @@ sim: sim-build
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module bonito_hcf \
 		$(RTL) $(SIM_MODELS) +define+FUNCTIONAL
+
+# rerun the model on every committed case and compare with the committed expected records
+CASE_NAMES := reference random limits dense directed config
+LANES_RTL := $(shell sed -n 's/.*int LANES = \([0-9]*\);.*/\1/p' rtl/bonito_pkg.sv)
+
+.PHONY: cases-check
+cases-check:
+	$(MAKE) -C model model
+	mkdir -p build/model/check
+	for name in $(CASE_NAMES); do \
+		echo "checking case $$name"; \
+		build/model/bonito_model --lanes $(LANES_RTL) --trk tests/cases/$$name.trk --cfg tests/cases/$$name.cfg \
+			--exp build/model/check/$$name.exp > /dev/null || exit 1; \
+		cmp tests/cases/$$name.exp build/model/check/$$name.exp || exit 1; \
+	done
