@@ -1,0 +1,33 @@
+// Track bank SRAM wrapper
+
+module bonito_sram_256x64 (
+  input logic clk,
+  input logic enable,
+  input logic write,
+  input logic [7:0] addr,
+  input logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  // tie off the BIST port, write every bit and hold A_DLY high as the datasheet asks
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+    .A_CLK(clk),
+    .A_MEN(enable),
+    .A_WEN(write),
+    .A_REN(enable & ~write),
+    .A_ADDR(addr),
+    .A_DIN(wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(rdata),
+    .A_BM({64{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(8'd0),
+    .A_BIST_DIN(64'd0),
+    .A_BIST_BM(64'd0)
+  );
+
+endmodule
