@@ -37,7 +37,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=chain", "+test=random", "+test=limits", "+test=dense",
+                 "+test=directed", "+test=axi", "+test=reset"]
   },
   "spec": "doc/spec.rst",
   "model": "model/bonito_model.c",

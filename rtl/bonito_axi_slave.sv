@@ -50,11 +50,16 @@ module bonito_axi_slave (
   state_e state;
   logic core_live;
   logic response_taken;
+  logic handshake;
 
   // The core resets come from clk registers and are sampled here directly, because aclk is a
   // synchronous half-rate clock.
   assign core_live = core_early_rst_n & core_rst_n;
   assign response_taken = (axi_rvalid & axi_rready) | (axi_bvalid & axi_bready);
+
+  // A master that is reset drops its valid before the slave's own reset arrives, so an access acts
+  // only when valid is still high at the edge where ready is.
+  assign handshake = (state == READ_ADDRESS) ? axi_arvalid : (axi_awvalid & axi_wvalid);
 
   always_ff @(posedge aclk or negedge axi_rst_n) begin
     if (!axi_rst_n) begin
@@ -92,7 +97,9 @@ module bonito_axi_slave (
         READ_ADDRESS,
         WRITE_ADDRESS: begin
           req_write <= state == WRITE_ADDRESS;
-          if (!core_early_rst_n) begin
+          if (!handshake) begin
+            state <= IDLE;
+          end else if (!core_early_rst_n) begin
             axi_rvalid <= state == READ_ADDRESS;
             axi_bvalid <= state == WRITE_ADDRESS;
             axi_rresp <= RESPONSE_SLVERR;

@@ -5,8 +5,8 @@ package bonito_pkg;
   // sizing
   localparam int LANES = 2;
   localparam int MULT_STAGES = 3;
-  localparam int LANE_DEPTH = 12;
-  localparam int MASS_DEPTH = 8;
+  localparam int LANE_DEPTH = 9;
+  localparam int MASS_DEPTH = 6;
   localparam int CHAIN_CREDITS = 8;
   localparam int MAX_LAMBDAS = 64;
 
