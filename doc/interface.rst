@@ -185,8 +185,8 @@ credits, the depth of its neighbour's input FIFO, and sends only while it holds 
 of the row, the receiver must return credits in the same way. At the west end, ``chain_in_valid`` is tied low.
 
 The merge takes whole records from its input FIFO (chain traffic) and from its result buffer (local
-results). When both have a record waiting in the same cycle, it takes them in turn, starting after reset
-with the chain. When only one has a record, that one goes. A record from ``chain_in`` that meets an empty
+results). When both have a record waiting in the same cycle, it takes them in turn. The turn passes only in
+such a cycle, and the first one after reset goes to the chain. When only one has a record, that one goes. A record from ``chain_in`` that meets an empty
 input FIFO, a free output register and a credit reaches ``chain_out`` three cycles after it is taken from
 the pins: input register, merge register, output register.
 
@@ -416,8 +416,8 @@ Configuration updates
 
 Every configuration register (SECTOR and the cuts and windows) is a shadow register. Reads return the shadow
 value. A write changes only the shadow. Writing CTRL.COMMIT = 1 marks the whole shadow set pending, and it is
-copied to the active set in the cycle in which the finder starts the Lambda pass of the next event, which
-keeps it to its end. So every event uses one consistent set, and an event that has already started is never
+copied to the active set in the cycle in which the finder takes the next event (empty events included) and
+starts its Lambda pass, and that event keeps it to its end. So every event uses one consistent set, and an event that has already started is never
 affected. STATUS.0 is high from the commit until the copy. After reset the shadow and active sets both hold
 the reset values. To configure before traffic, write the registers, then CTRL.COMMIT, and the first event uses
 the new set.
@@ -441,7 +441,8 @@ Meeting cases
      - The commit marks the set pending after that cycle's copy, so it applies from the next event's Lambda
        pass.
    * - Local result and chain traffic at the merge
-     - They take turns, one record each, starting with the chain after reset.
+     - They take turns, one record each. The turn passes only in a cycle in which both wait, and the first
+       such cycle after reset goes to the chain.
    * - Builder daughter read and pion stream on the bank port
      - The builder read goes first, and the pion stream waits one cycle.
    * - Loader and bank handover

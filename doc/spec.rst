@@ -235,9 +235,10 @@ An event runs through the block in these steps. The numbers are for ``LANES`` = 
    downward from address 255. A record of kind "other" is dropped and counted. A proton or pion that finds
    all 256 places taken is dropped and counted as overflow. A marker record stores nothing. The record that
    carries ``last`` closes the event, whatever its kind, and the loader hands the bank to the finder.
-2. At the start of the Lambda pass, the active configuration is loaded from the shadow registers if a commit
-   is pending (see *Bonito-HCF interface*, Configuration updates), and the event keeps that configuration to
-   its end.
+2. When the finder takes the event, which is also where its Lambda pass starts, the active configuration is
+   loaded from the shadow registers if a commit is pending (see *Bonito-HCF interface*, Configuration
+   updates), and the event keeps that configuration to its end. This happens for every event, so an empty
+   event also takes a pending commit, and its end-of-event record carries the new sector number.
 3. Lambda pass. For each group, the scheduler reads ``LANES`` protons (one bank read each), then streams every
    pion past all lanes, one a cycle. Pairs that pass the lane test enter the pair queue with both
    four-momenta, the mass unit tests them, and each Lambda's daughter indices enter the Lambda FIFO.
