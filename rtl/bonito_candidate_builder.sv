@@ -91,15 +91,13 @@ module bonito_candidate_builder
   logic [3:0] issue_held_code;
   logic [2:0] field_a;
   logic [2:0] field_b;
-  logic difference;
-  logic [17:0] p_field_a;
-  logic [17:0] q_field_a;
-  logic [17:0] p_field_b;
-  logic [17:0] q_field_b;
   logic operand_ready;
   logic [3:0] operand_code;
-  logic [17:0] sum_a;
-  logic [17:0] sum_b;
+  logic operand_subtract;
+  logic [17:0] first_a;
+  logic [17:0] second_a;
+  logic [17:0] first_b;
+  logic [17:0] second_b;
   logic [3:0] product_code;
   logic product_subtract;
   logic [SUM_WIDTH-1:0] product_base;
@@ -379,8 +377,7 @@ module bonito_candidate_builder
     issue_held_code <= issue_code;
   end
 
-  // Sum or subtract the two daughters' fields for each operand. The field multiplexers come first, so
-  // one adder serves each operand.
+  // choose the daughters' fields for each operand
   always_comb begin
     case (issue_held_code)
       CODE_DX_DTX: begin
@@ -416,13 +413,10 @@ module bonito_candidate_builder
         field_b = 3'd7;
       end
     endcase
-    difference = issue_held_code <= CODE_DTY_DTY;
-    p_field_a = extend_field(record_p[16*field_a +: 16], field_a[2:1]);
-    q_field_a = extend_field(record_q[16*field_a +: 16], field_a[2:1]);
-    p_field_b = extend_field(record_p[16*field_b +: 16], field_b[2:1]);
-    q_field_b = extend_field(record_q[16*field_b +: 16], field_b[2:1]);
   end
 
+  // Register the chosen fields, then sum or subtract them straight into the operand registers. A
+  // Lambda slope or vz enters as the first field with zero as the second.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_ready <= 1'b0;
@@ -434,32 +428,36 @@ module bonito_candidate_builder
   always_ff @(posedge clk) begin
     if (issue_held) begin
       operand_code <= issue_held_code;
-      sum_a <= difference ? p_field_a - q_field_a : p_field_a + q_field_a;
-      sum_b <= difference ? p_field_b - q_field_b : p_field_b + q_field_b;
+      operand_subtract <= issue_held_code <= CODE_DTY_DTY;
+      case (issue_held_code)
+        CODE_TX_VZ: begin
+          first_a <= 18'(tx);
+          second_a <= '0;
+        end
+        CODE_TY_VZ: begin
+          first_a <= 18'(ty);
+          second_a <= '0;
+        end
+        default: begin
+          first_a <= extend_field(record_p[16*field_a +: 16], field_a[2:1]);
+          second_a <= extend_field(record_q[16*field_a +: 16], field_a[2:1]);
+        end
+      endcase
+      if (issue_held_code >= CODE_STX_VZ) begin
+        first_b <= {2'b00, vz};
+        second_b <= '0;
+      end else begin
+        first_b <= extend_field(record_p[16*field_b +: 16], field_b[2:1]);
+        second_b <= extend_field(record_q[16*field_b +: 16], field_b[2:1]);
+      end
     end
   end
 
   // present the operands from registers
   always_ff @(posedge clk) begin
     if (operand_ready) begin
-      case (operand_code)
-        CODE_STX_VZ, CODE_STY_VZ: begin
-          operand_a <= sum_a;
-          operand_b <= {2'b00, vz};
-        end
-        CODE_TX_VZ: begin
-          operand_a <= 18'(tx);
-          operand_b <= {2'b00, vz};
-        end
-        CODE_TY_VZ: begin
-          operand_a <= 18'(ty);
-          operand_b <= {2'b00, vz};
-        end
-        default: begin
-          operand_a <= sum_a;
-          operand_b <= sum_b;
-        end
-      endcase
+      operand_a <= first_a + (second_a ^ {18{operand_subtract}}) + 18'(operand_subtract);
+      operand_b <= first_b + (second_b ^ {18{operand_subtract}}) + 18'(operand_subtract);
     end
   end
 
@@ -807,8 +805,9 @@ module bonito_candidate_builder
   assign idle = (state == STATE_IDLE) && (current == lambda_count);
 
   // check that the divider is free when started
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
       assert (!(divide_start && divide_busy))
       else $error("divider started while busy");
     end

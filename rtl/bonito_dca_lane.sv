@@ -181,7 +181,8 @@ module bonito_dca_lane
     dty <= $signed(line[63:48]) - $signed(slot_pion[63:48]);
   end
 
-  // form the cross product, dot product and squared slope difference
+  // Form the cross product, dot product and squared slope difference. The gated clock already holds
+  // the multipliers while advance is low, so their own enables are tied high.
   bonito_multiplier #(.A_WIDTH(17), .B_WIDTH(17), .SIGNED(1)) u_cross_left (
     .clk(advance_clk),
     .advance(1'b1),
@@ -214,7 +215,7 @@ module bonito_dca_lane
     .product(dot_right)
   );
 
-  bonito_multiplier #(.A_WIDTH(17), .B_WIDTH(17), .SIGNED(1)) u_slope_left (
+  bonito_multiplier #(.A_WIDTH(17), .B_WIDTH(17), .SIGNED(1), .SQUARE(1)) u_slope_left (
     .clk(advance_clk),
     .advance(1'b1),
     .a(dtx),
@@ -222,7 +223,7 @@ module bonito_dca_lane
     .product(slope_left)
   );
 
-  bonito_multiplier #(.A_WIDTH(17), .B_WIDTH(17), .SIGNED(1)) u_slope_right (
+  bonito_multiplier #(.A_WIDTH(17), .B_WIDTH(17), .SIGNED(1), .SQUARE(1)) u_slope_right (
     .clk(advance_clk),
     .advance(1'b1),
     .a(dty),
@@ -258,7 +259,7 @@ module bonito_dca_lane
   end
 
   // form the cut products
-  bonito_multiplier #(.A_WIDTH(18), .B_WIDTH(18), .SIGNED(1)) u_cross_square (
+  bonito_multiplier #(.A_WIDTH(18), .B_WIDTH(18), .SIGNED(1), .SQUARE(1)) u_cross_square (
     .clk(advance_clk),
     .advance(1'b1),
     .a(cross_product[29:12]),

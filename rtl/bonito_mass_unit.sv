@@ -23,8 +23,8 @@ module bonito_mass_unit
   output logic        busy
 );
 
-  // Stage 1 sums, MULT_STAGES square, one stage forms m2 and the last compares.
-  localparam int STAGES = MULT_STAGES + 3;
+  // Stage 1 sums, MULT_STAGES square, two stages form m2 and the last compares.
+  localparam int STAGES = MULT_STAGES + 4;
 
   logic advance_clk;
 
@@ -43,6 +43,8 @@ module bonito_mass_unit
   logic [35:0] pz_square;
   logic [35:0] energy_square;
 
+  logic signed [36:0] energy_part;
+  logic [36:0]        transverse_part;
   logic signed [37:0] mass_square;
   logic               in_window;
   logic [19:0]        mass_code;
@@ -83,8 +85,8 @@ module bonito_mass_unit
     energy <= 18'(line_energy) + 18'(in_pion_momentum[63:48]);
   end
 
-  // square the sums
-  bonito_multiplier #(.A_WIDTH(18), .B_WIDTH(18), .SIGNED(1)) u_px_square (
+  // square the sums, each multiplier held by the gated clock
+  bonito_multiplier #(.A_WIDTH(18), .B_WIDTH(18), .SIGNED(1), .SQUARE(1)) u_px_square (
     .clk(advance_clk),
     .advance(1'b1),
     .a(px),
@@ -92,7 +94,7 @@ module bonito_mass_unit
     .product(px_square)
   );
 
-  bonito_multiplier #(.A_WIDTH(18), .B_WIDTH(18), .SIGNED(1)) u_py_square (
+  bonito_multiplier #(.A_WIDTH(18), .B_WIDTH(18), .SIGNED(1), .SQUARE(1)) u_py_square (
     .clk(advance_clk),
     .advance(1'b1),
     .a(py),
@@ -100,7 +102,7 @@ module bonito_mass_unit
     .product(py_square)
   );
 
-  bonito_multiplier #(.A_WIDTH(18), .B_WIDTH(18), .SIGNED(0)) u_pz_square (
+  bonito_multiplier #(.A_WIDTH(18), .B_WIDTH(18), .SIGNED(0), .SQUARE(1)) u_pz_square (
     .clk(advance_clk),
     .advance(1'b1),
     .a(pz),
@@ -108,7 +110,7 @@ module bonito_mass_unit
     .product(pz_square)
   );
 
-  bonito_multiplier #(.A_WIDTH(18), .B_WIDTH(18), .SIGNED(0)) u_energy_square (
+  bonito_multiplier #(.A_WIDTH(18), .B_WIDTH(18), .SIGNED(0), .SQUARE(1)) u_energy_square (
     .clk(advance_clk),
     .advance(1'b1),
     .a(energy),
@@ -116,9 +118,11 @@ module bonito_mass_unit
     .product(energy_square)
   );
 
-  // form m2, every square being below 2^36
+  // form m2 in two steps, every square being below 2^36
   always_ff @(posedge advance_clk) begin
-    mass_square <= 38'(energy_square) - 38'(px_square) - 38'(py_square) - 38'(pz_square);
+    energy_part <= 37'(energy_square) - 37'(px_square);
+    transverse_part <= 37'(py_square) + 37'(pz_square);
+    mass_square <= 38'(energy_part) - 38'(transverse_part);
   end
 
   // compare with the window and narrow to the mass code

@@ -103,8 +103,9 @@ module bonito_pair_queue
   end
 
   // check that no pair is dropped
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
       assert (count_next <= COUNT_WIDTH'(DEPTH))
       else $error("pair queue overflow");
     end

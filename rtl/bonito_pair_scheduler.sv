@@ -632,8 +632,9 @@ module bonito_pair_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
       if (consume && slot_start) begin
         assert (!group_open || group_pions == pions)
         else $error("group ended after %0d of %0d pions", group_pions, pions);
@@ -651,8 +652,9 @@ module bonito_pair_scheduler
   end
 
   // check the read returns against the banks and the store
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else begin
       assert (bank_read_valid[bank_select] == (port_builder[READ_LATENCY] || (port_token[READ_LATENCY]
               && port_real[READ_LATENCY]) || (load_valid[READ_LATENCY] && !load_from_store[READ_LATENCY]
               && load_is_active[READ_LATENCY])))

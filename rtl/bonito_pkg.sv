@@ -6,7 +6,7 @@ package bonito_pkg;
   localparam int LANES = 2;
   localparam int MULT_STAGES = 3;
   localparam int LANE_DEPTH = 9;
-  localparam int MASS_DEPTH = 6;
+  localparam int MASS_DEPTH = 7;
   localparam int CHAIN_CREDITS = 8;
   localparam int MAX_LAMBDAS = 64;
 
