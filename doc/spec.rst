@@ -318,6 +318,9 @@ The bank is released to the loader when the Xi pass has read its last pion, the 
 end-of-event record is written. A bank released in cycle n can receive the loader's first write in
 cycle n + 1.
 
+An event with no pair to test (no proton or no pion) issues no bank read at all, so its end-of-event record
+follows the moment the finder takes it by the same number of cycles whatever its track counts.
+
 Cycle budget
 ^^^^^^^^^^^^
 
@@ -466,5 +469,29 @@ Sizing
 ------
 
 ``LANES`` is 2 or 3, because one lane takes about 10,400 cycles for the reference event and can never meet
-the 5,600-cycle limit. The first synthesis counts cells with both, and ``LANES`` is set to the one nearer the
-planned 33,000 cells. The counts are recorded in *Bonito-HCF run records*.
+the 5,600-cycle limit. The first synthesis counted both, on the same RTL and settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cells
+     - Cells without buffers and ties
+     - Flip-flops
+     - Standard-cell area (um\ :sup:`2`)
+   * - 2
+     - 103,662
+     - 97,274
+     - 16,219
+     - 1,614,000
+   * - 3
+     - 133,597
+     - 125,799
+     - 18,881
+     - 1,993,500
+
+``LANES`` is 2, the count nearer the plan. Both counts lie far above the 33,000 cells first planned, because
+each lane holds ten pipelined multipliers of 17 to 18 bits, every IHP flip-flop carries a reset pin (a sixth
+of the cells are flip-flops), and the IHP mapping builds adders from small cells. The planned size is
+therefore corrected to about 100,000 cells with two lanes. The design was neither padded nor cut to meet
+either figure. The counts are recorded in *Bonito-HCF run records*, first synthesis.

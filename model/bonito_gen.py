@@ -608,6 +608,28 @@ def directed_case(runner):
     events.append(search(runner, 'directed', 3, build_fast_lambda, accept_fast_lambda))
     events.append(search(runner, 'directed', 4, build_steep_lambda, accept_steep_lambda))
     events.append(search(runner, 'directed', 5, build_fast_xi, accept_fast_xi))
+
+    # Lambdas on proton indices from 64 to 127 and from 128 up, so that the high index bits reach every lane
+    def decays(rng, first, count):
+        tracks = []
+        for number in range(first, first + count):
+            tracks += lambda_decay(rng, number)
+        rng.shuffle(tracks)
+        return tracks
+
+    def build_high(rng, seed):
+        tracks = fill_primaries(rng, [], 66, 12)
+        tracks += decays(rng, 0, 4)
+        tracks += [primary(rng, PROTON, number) for number in range(60)]
+        tracks += decays(rng, 4, 4)
+        return Event(tracks, seed, 'Lambdas on protons 64 to 127 and 128 up, in every lane')
+
+    def accept_high(event, result):
+        found = {(proton % runner.lanes, proton >= 128) for _, proton, _, _ in result.lambdas if proton >= 64}
+        wanted = {(lane, high) for lane in range(runner.lanes) for high in (False, True)}
+        return result.end['dropped'] == 0 and wanted <= found
+
+    events.append(search(runner, 'directed', 6, build_high, accept_high))
     return events, config_writes(0, {})
 
 

@@ -36,10 +36,12 @@ module bonito_hcf_tb;
   localparam int QUIET_AFTER_RISE = 4;
 
   // case storage
-  localparam int SLOTS = 3;
+  localparam int SLOTS = 4;
   localparam int SLOT_LINES = 65536;
   localparam int SLOT_EVENTS = 8192;
-  localparam int MARKER_SLOT = 2;
+  localparam int CASE_SLOTS = 3;
+  localparam int MARKER_SLOT = 3;
+  localparam int OVERFLOW_SLOT = 2;
   localparam int SEQUENCE_LIMIT = 16384;
   localparam int LINK_CREDITS = 8;
 
@@ -288,7 +290,7 @@ module bonito_hcf_tb;
   int probes_both;
 
   // run selection
-  string case_names [0:1];
+  string case_names [0:CASE_SLOTS-1];
   event run_start;
 
   // small event and background reads for the reset run
@@ -1704,7 +1706,7 @@ module bonito_hcf_tb;
   // ---------------------------------------------------------------------------------------------
   // case runs
 
-  task automatic run_plain_case(input int gap_percent, input int credit_delay, input int chain_rate);
+  task automatic play_case(input int gap_percent, input int credit_delay, input int chain_rate);
     feed_gap_percent = gap_percent;
     credit_delay_max = credit_delay;
     chain_rate_percent = chain_rate;
@@ -1714,6 +1716,56 @@ module bonito_hcf_tb;
     run_case(0, 0, event_total[0] - 1, 200000);
     chain_budget = 0;
     progress($sformatf("all %0d events matched", event_total[0]));
+  endtask
+
+  task automatic run_plain_case(input int gap_percent, input int credit_delay, input int chain_rate);
+    play_case(gap_percent, credit_delay, chain_rate);
+    finish_run();
+  endtask
+
+  // An event with protons and no pion, or pions and no proton, goes straight to its end record and must
+  // leave no work behind it. An empty event sent right after either one then ends equally soon.
+  task automatic straight_end_gaps();
+    int chosen [0:1];
+    int first;
+    int second;
+    int gap [0:1];
+    logic [111:0] record;
+    string species [0:1];
+    species[0] = "protons";
+    species[1] = "pions";
+    chosen[0] = -1;
+    chosen[1] = -1;
+    for (int index = 0; index < event_total[0]; index++) begin
+      record = expect_mem[event_end[index]];
+      if (record[89:81] != 0 && record[80:72] == 0 && chosen[0] < 0) begin
+        chosen[0] = index;
+      end
+      if (record[89:81] == 0 && record[80:72] != 0 && chosen[1] < 0) begin
+        chosen[1] = index;
+      end
+    end
+    if (chosen[0] < 0 || chosen[1] < 0) begin
+      fatal($sformatf("case %s needs an event of only protons and one of only pions", slot_name[0]));
+    end
+    for (int trial = 0; trial < 2; trial++) begin
+      wait_all_events(20000);
+      repeat (20) @(posedge clk);
+      first = enqueue_event(0, chosen[trial]);
+      second = enqueue_event(MARKER_SLOT, 0);
+      wait_sequence(second, 5000);
+      gap[trial] = sequence_done_edge[second] - sequence_done_edge[first];
+      progress($sformatf("empty event ends %0d cycles after the event of only %s", gap[trial], species[trial]));
+    end
+    if (gap[0] != gap[1]) begin
+      fail($sformatf("an empty event ends %0d cycles after an event of only protons but %0d after one of only pions",
+        gap[0], gap[1]));
+    end
+  endtask
+
+  task automatic run_limits();
+    play_case(0, 0, 0);
+    straight_end_gaps();
     finish_run();
   endtask
 
@@ -2175,9 +2227,26 @@ module bonito_hcf_tb;
     end
   endtask
 
+  // line of the first proton or pion that finds the bank full, or 0 when the event has none
+  function automatic int first_overflow_line(input int slot, input int index);
+    int stored;
+    stored = 0;
+    for (int line = event_first[slot * SLOT_EVENTS + index]; line <= event_last[slot * SLOT_EVENTS + index]; line++) begin
+      if (track_mem[line][129:128] == 2'd0 || track_mem[line][129:128] == 2'd1) begin
+        if (stored == 256) begin
+          return line;
+        end
+        stored++;
+      end
+    end
+    return 0;
+  endfunction
+
   task automatic run_reset();
     string access_name;
     int numbers [0:1];
+    int overflow_event;
+    int overflow_line;
     int span;
     int kind;
     int wait_cycles;
@@ -2252,6 +2321,38 @@ module bonito_hcf_tb;
     progress("small event matched after rst_n alone");
     chain_budget = 0;
     wait_chain_drained(5000);
+
+    // rst_n while the loader counts overflow tracks, which must not reach the next event
+    progress("rst_n while an event with overflow tracks loads");
+    overflow_event = -1;
+    for (int index = 0; index < event_total[OVERFLOW_SLOT] && overflow_event < 0; index++) begin
+      if (event_overflow[OVERFLOW_SLOT * SLOT_EVENTS + index] > 0) begin
+        overflow_event = index;
+      end
+    end
+    if (overflow_event < 0) begin
+      fatal($sformatf("case %s has no event with overflow tracks", slot_name[OVERFLOW_SLOT]));
+    end
+    overflow_line = first_overflow_line(OVERFLOW_SLOT, overflow_event);
+    if (overflow_line + 8 >= event_last[OVERFLOW_SLOT * SLOT_EVENTS + overflow_event]) begin
+      fatal($sformatf("case %s event %0d ends too soon after its first overflow track", slot_name[OVERFLOW_SLOT],
+        overflow_event));
+    end
+    numbers[0] = enqueue_event(OVERFLOW_SLOT, overflow_event);
+    while (feed_current != numbers[0] || feed_index <= overflow_line + 4) begin
+      @(posedge clk);
+      if (sequence_closed_edge[numbers[0]] != 0) begin
+        fatal("the event with overflow tracks closed before rst_n");
+      end
+    end
+    core_reset(CORE_RESET_CYCLES);
+    wait_until_edge(reset_settled_edge(KIND_CORE));
+    if (!sequence_lost[numbers[0]]) begin
+      fail("the event loading at rst_n was not dropped");
+    end
+    check_counters("counters after rst_n during overflow");
+    small_event_check(1'b1);
+    progress("small event matched after rst_n during overflow");
 
     // first-cycle accesses with nothing in flight
     progress("access in the first cycle after each reset");
@@ -2365,8 +2466,9 @@ module bonito_hcf_tb;
   initial begin
     run_name = "workload";
     void'($value$plusargs("test=%s", run_name));
-    case_names[0] = "";
-    case_names[1] = "";
+    for (int slot = 0; slot < CASE_SLOTS; slot++) begin
+      case_names[slot] = "";
+    end
     errors = 0;
     watchdog_limit = 400000;
     core_fall_edge = 1;
@@ -2492,12 +2594,13 @@ module bonito_hcf_tb;
       "reset": begin
         case_names[0] = "reference";
         case_names[1] = "random";
+        case_names[2] = "limits";
       end
       "random", "limits", "dense", "directed": case_names[0] = run_name;
       "axi": case_names[0] = "config";
       default: fatal($sformatf("unknown test %s", run_name));
     endcase
-    for (int slot = 0; slot < 2; slot++) begin
+    for (int slot = 0; slot < CASE_SLOTS; slot++) begin
       if (case_names[slot] != "") begin
         load_case(slot, case_names[slot]);
       end
@@ -2537,7 +2640,7 @@ module bonito_hcf_tb;
     @(run_start);
     if (run_name == "limits") begin
       watchdog_limit = 200000;
-      run_plain_case(0, 0, 0);
+      run_limits();
       end_test();
     end
   end
