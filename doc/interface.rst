@@ -165,6 +165,44 @@ Ports
 In functional use ``scan_en`` and ``test_mode`` are held low. Every output is driven by a register, so
 every input sees only register setup and every output only clock-to-output and wire.
 
+Timing at the ports
+-------------------
+
+Budgets count from the mean clock arrival at the registers. Each input is driven by a ``sg13g2_buf_4``
+(the clocks by a ``sg13g2_buf_8``), and each output drives the load below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (``func``)
+     - Output delay (``func``)
+     - Load
+   * - ``trk_in_*``
+     - ``clk``
+     - 3.6 ns
+     - 3.6 ns
+     - 180 fF (a long route to the fitter)
+   * - ``chain_*``
+     - ``clk``
+     - 2.5 ns
+     - 2.5 ns
+     - 12 fF (the neighbour's input register, by abutment)
+   * - ``axi_*``
+     - ``aclk``
+     - 6.4 ns
+     - 6.4 ns
+     - 180 fF
+   * - ``scan_*``
+     - ``clk`` (chain 7 ``aclk``)
+     - 2.5 ns
+     - 2.5 ns
+     - 55 fF
+
+In ``shift`` every port has 10 ns each way, a quarter of the 40 ns period. The ``aclk`` pin may arrive up to
+0.2 ns before or after the ``clk`` pin.
+
 Track input
 -----------
 

@@ -43,3 +43,51 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at the floorplan and the chains are stitched after placement"
+
+# drivers and loads, derived in the specification's port budgets
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "aclk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "trk_in_*"
+driver = "sg13g2_buf_4"
+load_ff = 180
+
+[[timing.port]]
+name = "chain_*"
+driver = "sg13g2_buf_4"
+load_ff = 12
+
+[[timing.port]]
+name = "axi_*"
+driver = "sg13g2_buf_4"
+load_ff = 180
+
+[[timing.port]]
+name = "scan_*"
+driver = "sg13g2_buf_4"
+load_ff = 55
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "aresetn"
+driver = "sg13g2_buf_4"
+
+# shift mode: a quarter of the 40 ns period each way at every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
