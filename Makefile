@@ -1,7 +1,10 @@
 # Bonito-HCF build
 
 SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
 PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
@@ -47,3 +50,99 @@ cases-check:
 			--exp build/model/check/$$name.exp > /dev/null || exit 1; \
 		cmp tests/cases/$$name.exp build/model/check/$$name.exp || exit 1; \
 	done
+
+# physical flow through placement
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+BUILD_DIR ?= build/bonito_hcf
+export BUILD_DIR
+ORFS_WORK ?= build/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/bonito_hcf/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(ORFS_WORK))
+OPENROAD := openroad -exit -no_init
+SDC := constraints/bonito_hcf.func.sdc constraints/bonito_hcf.shift.sdc constraints/bonito_hcf.flow.sdc
+
+.PHONY: synth floorplan pdn place check-place check-floorplan ci-flow FORCE
+
+# Rewrite a stage's list of input checksums only when it changes, so that a stage reruns on new content and not
+# on a new timestamp.
+define inputs
+	@mkdir -p $(@D)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+synth: $(BUILD_DIR)/1_synth.odb
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+place: $(BUILD_DIR)/4_place.odb
+
+$(BUILD_DIR)/synth.inputs: $(RTL) design.json flow/config.mk FORCE
+	$(inputs)
+
+$(BUILD_DIR)/1_synth.odb: $(BUILD_DIR)/synth.inputs
+	$(ORFS) clean_synth
+	TMPDIR=/tmp $(ORFS) synth
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD_DIR)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+$(BUILD_DIR)/floorplan.inputs: $(BUILD_DIR)/1_synth.odb flow/floorplan.tcl flow/setup.tcl $(SDC) FORCE
+	$(inputs)
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.inputs
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/2_floorplan.log
+
+$(BUILD_DIR)/pdn.inputs: $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flow/setup.tcl FORCE
+	$(inputs)
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.inputs
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/3_pdn.log
+
+$(BUILD_DIR)/place.inputs: $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/setup.tcl $(SDC) FORCE
+	$(inputs)
+
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.inputs
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/4_place.log
+
+# size of the three-lane alternative, for the sizing rule of the specification
+LANES3_DIR := build/lanes3
+.PHONY: synth-lanes3
+synth-lanes3:
+	rm -rf $(LANES3_DIR)/rtl
+	mkdir -p $(LANES3_DIR)/rtl
+	cp $(RTL) $(LANES3_DIR)/rtl/
+	sed -i 's/int LANES = [0-9]*;/int LANES = 3;/' $(LANES3_DIR)/rtl/bonito_pkg.sv
+	TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(abspath $(LANES3_DIR)/orfs) FLOW_VARIANT=lanes3 NUM_CORES=4 \
+		VERILOG_FILES="$(addprefix $(abspath $(LANES3_DIR))/rtl/,$(notdir $(RTL)))" synth
+	grep -A3 "=== design hierarchy ===" $(LANES3_DIR)/orfs/reports/ihp-sg13g2/bonito_hcf/lanes3/synth_stat.txt
+
+# constraint, placement and grid checks on the placed database, one session a mode
+check-place: $(BUILD_DIR)/4_place.odb
+	@mkdir -p $(BUILD_DIR)/reports
+	for mode in flow func shift; do \
+		MODE=$$mode $(OPENROAD) flow/check_place.tcl 2>&1 | tee $(BUILD_DIR)/reports/4_place.$$mode.log | grep -E "^(sdc|layout|checks):" \
+			|| exit 1; \
+	done
+	tclsh flow/ci_verdict.tcl $(BUILD_DIR)/reports
+
+# floorplan and scan targets on the placed database
+check-floorplan: $(BUILD_DIR)/4_place.odb
+	@mkdir -p $(BUILD_DIR)/reports
+	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/reports/check_floorplan.log | grep "^check:"
+
+# CI: the flow through global placement, its checks, and signoff's early run where the configuration exists
+ci-flow: check-place check-floorplan
+	if [ -f signoff/bonito_hcf.toml ]; then \
+		signoff run signoff/bonito_hcf.toml --early $(BUILD_DIR)/4_place.odb; \
+	else \
+		echo "signoff/bonito_hcf.toml is missing, so the early sign-off run cannot start"; exit 1; \
+	fi
+
+# picture of the placed layout
+.PHONY: picture
+picture: $(BUILD_DIR)/4_place.png
+
+$(BUILD_DIR)/4_place.png: $(BUILD_DIR)/4_place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
