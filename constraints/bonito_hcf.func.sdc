@@ -10,7 +10,7 @@ create_clock -name clk -period 7.14 [get_ports clk]
 # twice the period, so every path between clk and aclk is timed as an ordinary single-cycle path of 7.14 ns.
 create_clock -name aclk -period 14.28 -waveform {0 7.14} [get_ports aclk]
 
-# The aclk pin may arrive up to 0.2 ns before or after the clk pin (integration notes, clock pins). Model that
+# The aclk pin may arrive up to 0.2 ns before or after the clk pin (Bonito-HCF integration notes, Clock pins). Model that
 # difference as source latency on aclk, early and late.
 set_clock_latency -source -early -0.2 [get_clocks aclk]
 set_clock_latency -source -late 0.2 [get_clocks aclk]

@@ -7,7 +7,7 @@ source /opt/signoff/sdc.tcl
 create_clock -name clk -period 40.0 [get_ports clk]
 create_clock -name aclk -period 40.0 [get_ports aclk]
 
-# The aclk pin may arrive up to 0.2 ns before or after the clk pin (integration notes, clock pins). Model that
+# The aclk pin may arrive up to 0.2 ns before or after the clk pin (Bonito-HCF integration notes, Clock pins). Model that
 # difference as source latency on aclk, early and late.
 set_clock_latency -source -early -0.2 [get_clocks aclk]
 set_clock_latency -source -late 0.2 [get_clocks aclk]

@@ -121,7 +121,7 @@ are named after their plusargs (``test=dense`` is the run ``+test=dense`` of ``b
        ``shift`` assumes the divider is bypassed.
      - Minor
      - The integration notes state both, and the constraints apply the difference as source latency.
-     - Constraints of the macro; integration notes not written yet
+     - Constraints of the macro and *Bonito-HCF integration notes*, Clock pins
    * - R20
      - The SRAM fast view is characterized at -55 C, against -40 C for the cells.
      - Minor

@@ -396,9 +396,11 @@ Size
 
 The outline is a rectangle whose height is 1.25 times its width, sized so that standard cells and SRAMs
 fill 56% of the core. It is fixed at RTL freeze from the measured standard-cell area after routing. The
-first plan takes 1,180,000 um\ :sup:`2` of cells (with scan flops, the clock tree and repair) and
-473,700 um\ :sup:`2` of SRAM (four 784.48 x 118.78 um and two 784.48 x 64.36 um), so the core is about
-(1,180,000 + 473,700) / 0.56 = 2,953,000 um\ :sup:`2`, 1,537 um wide and 1,921 um high.
+first plan took 1,180,000 um\ :sup:`2` of cells and 473,700 um\ :sup:`2` of SRAM (four 784.48 x 118.78 um and
+two 784.48 x 64.36 um), which gave a core of about 2.95 mm\ :sup:`2`. The first synthesis measured
+1,894,466 um\ :sup:`2` of cells with scan flops (see Sizing). With 20% more for the clock tree, hold buffers
+and repair, the core is now (2,273,359 + 473,700) / 0.56 = 4,905,000 um\ :sup:`2`, 1,981 um wide and
+2,476 um high. This outline is not frozen.
 
 Regions
 ^^^^^^^

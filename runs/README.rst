@@ -1,0 +1,49 @@
+Bonito-HCF run records
+======================
+
+Each run that decided something has a short record beside this table. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.21 ns setup uncertainty, with ideal clocks and parasitics estimated
+from placement, in mode ``func`` unless a row says otherwise. Hold before the clock tree is shown for
+completeness only. "Not run" means the run did not reach that measurement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - 30c383a
+     - Synthesis, two and three lanes
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 1.614 mm\ :sup:`2` of cells (two lanes)
+   * - r02
+     - 32407cd
+     - Detailed placement
+     - -1.545
+     - -230.6
+     - -0.695
+     - global route not run; placer congestion 1.14
+     - not run
+     - 2.05 mm\ :sup:`2` placed cells, 51.5% of a 1,981 x 2,476 um core
+   * - r03
+     - 32407cd
+     - RTL bench, coverage and mutants
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+
+Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_function.rst``.

@@ -1,0 +1,79 @@
+# Bonito-HCF
+
+Bonito-HCF is the hyperon cascade finder of a fixed-target heavy-ion online reconstruction processor,
+built as a hard macro in IHP SG13G2 for 140 MHz. Each copy takes one sector event from the upstream track
+fitter, pairs every proton with every negative pion in two pipelined closest-approach lanes, keeps the
+pairs whose invariant mass falls in the Lambda window, builds a line for each Lambda, and pairs those lines
+with the pions again to find Xi-minus decays. Results leave on a 112-bit credit-controlled chain that
+passes through all eight copies of a row. Registers sit behind an AXI4-Lite port on a half-rate clock.
+
+![Placed layout](doc/images/placed.png)
+
+*Placed layout of run r02 (commit 32407cd), 1,981 x 2,476 um core. SRAMs in the north-west column, the two
+lanes fenced in the band below it, the other units free.*
+
+**Status: not signed off.** The design has reached detailed placement, where it misses setup by 1.55 ns. Clock tree, routing,
+GDS, the two-copy test top and the hand-off views are not built yet, so `signoff run` has been run only on
+its function groups and in its early form.
+
+## Targets and results
+
+Figures come from the runs named in `runs/`, on the RTL and scripts of commit 32407cd (r01 on the same RTL
+at 30c383a).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Event period, reference event, two lanes (`bench_event_cycles`) | at most 5,600 cycles | 5,259 | bench `test=workload`, r03 |
+| Chain pass-through, no local result waiting (`bench_max_chain_cycles`) | at most 3 cycles | 3 | bench `test=chain`, r03 |
+| Lane count (`LANES`) | 2 or 3, nearer the planned size | 2 | r01 |
+| Cells after synthesis, two lanes | planned 33,000 (corrected to about 100,000); sign-off allows 99,000 without buffers and ties | 103,662 (97,274 without buffers and ties) | r01 |
+| Cells after synthesis, three lanes | | 133,597 (125,799) | r01 |
+| Placed setup WNS / TNS, `func`, slow corner, 5% OCV, 0.21 ns uncertainty | within 5% of the period (-0.36 ns) | -1.545 ns / -230.6 ns (missed) | r02 |
+| Placed utilization | 56% | 51.5% placed cells; the outline holds 56.0% of the planned area | r02 |
+| Core aspect (height / width) | 1.25 | 1.2498 | r02 |
+| Mutants caught, all modules / control | 85% / 70% | 27 of 30 / 19 of 20 | r03 |
+| Line and branch coverage | 90% | passed | r03 |
+
+## What is closed and what is open
+
+Closed:
+- Specification (`doc/spec.rst`), interface and register map (`doc/interface.rst`) and the review table
+  (`doc/design_review.rst`).
+- C reference model and event generator (`model/`), with the cases in `tests/cases/`.
+- The whole RTL at full size (`rtl/`), and the self-checking testbench (`tb/`), whose eight runs pass on the
+  RTL together with the mutant and coverage checks of `signoff`.
+- Constraints for the `func` and `shift` modes (`constraints/`), synthesis with ORFS, and the project's own
+  floorplan, power-grid and placement stages (`flow/`).
+
+Open (each is listed with its figure in `signoff/pending` where `signoff` judges it):
+- Placed setup timing: -1.545 ns against the -0.36 ns goal, mostly from control units placed far from
+  the datapath that they feed (run record r02 gives the paths and the next step).
+- Scan stitching, clock tree, routing, antenna repair, fill, GDS and the ECO stage.
+- A complete `signoff run` of the macro, and everything of the two-copy test top `bonito_pair`.
+- Hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC), flat timing and the two-copy
+  correlation. The integration notes (`doc/integration.rst`) cover the clock pins, resets, abutment and
+  power only.
+- The project's own checks for clock insertion and skew, the four-state reset simulation and the scan shift
+  simulation.
+- The locked size limit states 66,000 planned cells against the specification's corrected 100,000 (see
+  *Bonito-HCF specification*, Sizing).
+
+## Tools
+
+The build needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
+OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, the IHP SG13G2 kit under `$PDK_ROOT`, gcc and
+python3.
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | The test command: model cases, `signoff` function checks, and the flow through placement with the floorplan check and the early sign-off run |
+| `make sim TEST=workload` | One bench run in Verilator (`TEST` is any run of the bench) |
+| `make cases-check` | Reruns the model on every committed case |
+| `make -C model cases` | Regenerates the cases |
+| `make synth`, `make floorplan`, `make pdn`, `make place` | Flow stages, each saving its database under `build/bonito_hcf/` |
+| `make ci-flow` | Placement checks and the early sign-off run on the placed database |
+| `make synth-lanes3` | The three-lane synthesis of the sizing rule |
+
+`build/` holds every result and is never committed. Run records are in `runs/`.
