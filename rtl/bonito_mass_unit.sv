@@ -27,6 +27,7 @@ module bonito_mass_unit
   localparam int STAGES = MULT_STAGES + 4;
 
   logic advance_clk;
+  logic xi_local;
 
   logic signed [16:0] line_px;
   logic signed [16:0] line_py;
@@ -62,9 +63,19 @@ module bonito_mass_unit
     .gated_clk(advance_clk)
   );
 
+  // The pass flag is copied here a cycle late to keep the scheduler's register off the adders' select. It
+  // changes only while the pair queue and this unit are empty, and no pair arrives in the cycle after.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xi_local <= 1'b0;
+    end else begin
+      xi_local <= in_xi;
+    end
+  end
+
   // bring a Lambda line's fields from 2 MeV to 1 MeV
   always_comb begin
-    if (in_xi) begin
+    if (xi_local) begin
       line_px = {in_line_momentum[15:0], 1'b0};
       line_py = {in_line_momentum[31:16], 1'b0};
       line_pz = {in_line_momentum[47:32], 1'b0};
@@ -147,7 +158,7 @@ module bonito_mass_unit
 
   // carry the pass and indices beside the pair
   always_ff @(posedge advance_clk) begin
-    stage_xi[0] <= in_xi;
+    stage_xi[0] <= xi_local;
     stage_line_index[0] <= in_line_index;
     stage_pion_index[0] <= in_pion_index;
     for (int stage = 1; stage < STAGES; stage++) begin
@@ -164,5 +175,13 @@ module bonito_mass_unit
   assign out_line_index = stage_line_index[STAGES-1];
   assign out_pion_index = stage_pion_index[STAGES-1];
   assign busy = |stage_valid;
+
+  // check that the copied pass flag agrees with every pair taken
+  always_ff @(posedge clk) begin
+    if (advance && in_valid) begin
+      assert (xi_local == in_xi)
+      else $error("pass flag changed while a pair entered the mass unit");
+    end
+  end
 
 endmodule

@@ -46,4 +46,14 @@ completeness only. "Not run" means the run did not reach that measurement.
      - not applicable
      - not applicable
 
-Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_function.rst``.
+   * - r04
+     - 77f4b81 with fences for every unit
+     - Detailed placement
+     - -3.192
+     - -487.8
+     - -0.703
+     - global route not run; placer congestion 1.30
+     - not run
+     - 52% of a 1,980 x 2,472 um core
+
+Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_function.rst``, ``r04_placement_regions.rst`` (a step back, whose fences were taken out again).

@@ -47,7 +47,9 @@ Closed:
 
 Open (each is listed with its figure in `signoff/pending` where `signoff` judges it):
 - Placed setup timing: -1.545 ns against the -0.36 ns goal, mostly from control units placed far from
-  the datapath that they feed (run record r02 gives the paths and the next step).
+  the datapath that they feed (run record r02 gives the paths and the next step). A run that fenced every
+  unit (r04) read -3.192 ns and its fences were taken out again; the current RTL adds one pass-flag
+  register in the mass unit from that run and has not been placed since.
 - Scan stitching, clock tree, routing, antenna repair, fill, GDS and the ECO stage.
 - A complete `signoff run` of the macro, and everything of the two-copy test top `bonito_pair`.
 - Hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC), flat timing and the two-copy
