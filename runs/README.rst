@@ -56,4 +56,5 @@ completeness only. "Not run" means the run did not reach that measurement.
      - not run
      - 52% of a 1,980 x 2,472 um core
 
-Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``, ``r03_function.rst``, ``r04_placement_regions.rst`` (a step back, whose fences were taken out again).
+The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
+checks, and r04 fenced placement (a step back, whose fences were taken out again).

@@ -37,8 +37,8 @@ at 30c383a).
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/spec.rst`), interface and register map (`doc/interface.rst`) and the review table
-  (`doc/design_review.rst`).
+- *Bonito-HCF specification*, *Bonito-HCF interface* (ports and register map) and *Bonito-HCF design
+  review* (the review table), all in `doc/`.
 - C reference model and event generator (`model/`), with the cases in `tests/cases/`.
 - The whole RTL at full size (`rtl/`), and the self-checking testbench (`tb/`), whose eight runs pass on the
   RTL together with the mutant and coverage checks of `signoff`.
@@ -53,7 +53,7 @@ Open (each is listed with its figure in `signoff/pending` where `signoff` judges
 - Scan stitching, clock tree, routing, antenna repair, fill, GDS and the ECO stage.
 - A complete `signoff run` of the macro, and everything of the two-copy test top `bonito_pair`.
 - Hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC), flat timing and the two-copy
-  correlation. The integration notes (`doc/integration.rst`) cover the clock pins, resets, abutment and
+  correlation. *Bonito-HCF integration notes* cover the clock pins, resets, abutment and
   power only.
 - The project's own checks for clock insertion and skew, the four-state reset simulation and the scan shift
   simulation.
