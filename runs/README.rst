@@ -55,6 +55,16 @@ completeness only. "Not run" means the run did not reach that measurement.
      - global route not run; placer congestion 1.30
      - not run
      - 52% of a 1,980 x 2,472 um core
+   * - r05
+     - 87bcc8d
+     - Detailed placement (CI run)
+     - -1.318
+     - -231.3
+     - -0.698
+     - global route not run
+     - not run
+     - 2.52 mm\ :sup:`2` design area, 51.5% placed utilization
 
 The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
-checks, and r04 fenced placement (a step back, whose fences were taken out again).
+checks, r04 fenced placement (a step back, whose fences were taken out again), and r05 the placement of
+the committed flow.

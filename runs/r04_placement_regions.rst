@@ -194,5 +194,5 @@ Outcome
 
 The fences of this run were taken out of ``flow/place.tcl`` again, so the flow places as in r02. The mass
 unit's copy of the pass flag was kept, with an assertion in the mass unit that the copy equals the flag of
-every pair that enters (it held in all eight bench runs). The placed figures of the committed flow are
-therefore those of r02 with this one RTL change, which has not been placed on its own.
+every pair that enters (it held in all eight bench runs). The committed flow with this one RTL change was placed
+in r05.

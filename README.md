@@ -12,14 +12,14 @@ passes through all eight copies of a row. Registers sit behind an AXI4-Lite port
 *Placed layout of run r02 (commit 32407cd), 1,981 x 2,476 um core. SRAMs in the north-west column, the two
 lanes fenced in the band below it, the other units free.*
 
-**Status: not signed off.** The design has reached detailed placement, where it misses setup by 1.55 ns. Clock tree, routing,
+**Status: not signed off.** The design has reached detailed placement, where it misses setup by 1.32 ns. Clock tree, routing,
 GDS, the two-copy test top and the hand-off views are not built yet, so `signoff run` has been run only on
 its function groups and in its early form.
 
 ## Targets and results
 
 Figures come from the runs named in `runs/`, on the RTL and scripts of commit 32407cd (r01 on the same RTL
-at 30c383a).
+at 30c383a), except where a row names another commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -28,7 +28,7 @@ at 30c383a).
 | Lane count (`LANES`) | 2 or 3, nearer the planned size | 2 | r01 |
 | Cells after synthesis, two lanes | planned 33,000 (corrected to about 100,000); sign-off allows 99,000 without buffers and ties | 103,662 (97,274 without buffers and ties) | r01 |
 | Cells after synthesis, three lanes | | 133,597 (125,799) | r01 |
-| Placed setup WNS / TNS, `func`, slow corner, 5% OCV, 0.21 ns uncertainty | within 5% of the period (-0.36 ns) | -1.545 ns / -230.6 ns (missed) | r02 |
+| Placed setup WNS / TNS, `func`, slow corner, 5% OCV, 0.21 ns uncertainty | within 5% of the period (-0.36 ns) | -1.318 ns / -231.3 ns (missed) | r05, commit 87bcc8d |
 | Placed utilization | 56% | 51.5% placed cells; the outline holds 56.0% of the planned area | r02 |
 | Core aspect (height / width) | 1.25 | 1.2498 | r02 |
 | Mutants caught, all modules / control | 85% / 70% | 27 of 30 / 19 of 20 | r03 |
@@ -46,10 +46,10 @@ Closed:
   floorplan, power-grid and placement stages (`flow/`).
 
 Open (each is listed with its figure in `signoff/pending` where `signoff` judges it):
-- Placed setup timing: -1.545 ns against the -0.36 ns goal, mostly from control units placed far from
+- Placed setup timing: -1.318 ns against the -0.36 ns goal (r05; -1.545 ns in r02), mostly from control units placed far from
   the datapath that they feed (run record r02 gives the paths and the next step). A run that fenced every
-  unit (r04) read -3.192 ns and its fences were taken out again; the current RTL adds one pass-flag
-  register in the mass unit from that run and has not been placed since.
+  unit (r04) read -3.192 ns and its fences were taken out again; the one RTL change kept from it, a
+  pass-flag register in the mass unit, gave r05.
 - Scan stitching, clock tree, routing, antenna repair, fill, GDS and the ECO stage.
 - A complete `signoff run` of the macro, and everything of the two-copy test top `bonito_pair`.
 - Hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC), flat timing and the two-copy
