@@ -60,6 +60,14 @@ Open (each is listed with its figure in `signoff/pending` where `signoff` judges
 - The locked size limit states 66,000 planned cells against the specification's corrected 100,000 (see
   *Bonito-HCF specification*, Sizing).
 
+Known weaknesses, not yet fixed:
+- The power grid has Metal5 straps only across the SRAMs. Over the standard-cell rows the grid goes from
+  the rails to TopMetal1 without Metal5, because the grid generator could not join them beside the rails.
+- Flip-flops without a reset take a tie cell each on their reset pin (15,491 tie cells).
+- Timing-driven global placement stops in the resizer (RSZ-2008), so it is off.
+- Three mutants survive that change no port in any bench run (reasons in the run records, r03).
+- Gate-level, four-state reset and scan shift simulations have not been run.
+
 ## Tools
 
 The build needs the installed `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off),
