@@ -67,6 +67,7 @@ module bonito_candidate_builder
 
   state_t state;
   logic [4:0] step;
+  logic event_started;
   logic push;
   logic [7:0] push_proton;
   logic [7:0] push_pion;
@@ -226,6 +227,17 @@ module bonito_candidate_builder
     end
   endfunction
 
+  // Clear the counts one cycle after the event start, from a register, because the scheduler decides the
+  // start late in the cycle and far from the builder. The builder is idle with equal counts when an event
+  // starts, and the counts are not read in the next cycle, so the late clear is not seen.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_started <= 1'b0;
+    end else begin
+      event_started <= event_start;
+    end
+  end
+
   // Register each Lambda from the mass unit before it reaches the FIFO and the counts. It arrives late
   // in the cycle from the far side of the control region.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -253,7 +265,7 @@ module bonito_candidate_builder
     end else begin
       lambda_kept <= push & (lambda_count != FIFO_SIZE);
       lambda_drop <= push & (lambda_count == FIFO_SIZE);
-      if (event_start) begin
+      if (event_started) begin
         lambda_count <= '0;
         lambda_dropped <= '0;
       end else if (push && lambda_count != FIFO_SIZE) begin
@@ -706,7 +718,7 @@ module bonito_candidate_builder
       case (state)
         STATE_IDLE: begin
           step <= '0;
-          if (event_start) begin
+          if (event_started) begin
             current <= '0;
             built_count <= '0;
           end else if (current != lambda_count) begin
@@ -832,12 +844,14 @@ module bonito_candidate_builder
 
   assign idle = (state == STATE_IDLE) && (current == lambda_count) && !push;
 
-  // check that the divider is free when started
+  // check that the divider and the builder are free when started
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
     end else begin
       assert (!(divide_start && divide_busy))
       else $error("divider started while busy");
+      assert (!event_start || idle)
+      else $error("event started while the builder is busy");
     end
   end
 

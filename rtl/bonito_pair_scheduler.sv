@@ -103,6 +103,9 @@ module bonito_pair_scheduler
 
   state_t state;
   logic bank_select;
+  // A copy of bank_select drives only the read data mux, which keeps the mux's 128 loads off the event
+  // start. It toggles from its own output, because synthesis merges equal registers even when marked keep.
+  (* keep *) logic read_select;
   logic [8:0] protons;
   logic [8:0] pions;
   logic [14:0] xi_count;
@@ -309,7 +312,7 @@ module bonito_pair_scheduler
   end
 
   // hand the builder its own reads
-  assign read_data = bank_select ? bank_b_data : bank_a_data;
+  assign read_data = read_select ? bank_b_data : bank_a_data;
   assign builder_read_valid = port_builder[READ_LATENCY];
 
   // sequence the loads and the slots of each group
@@ -370,6 +373,7 @@ module bonito_pair_scheduler
     if (!rst_n) begin
       state <= STATE_IDLE;
       bank_select <= 1'b0;
+      read_select <= 1'b0;
       xi_pass <= 1'b0;
       protons <= '0;
       pions <= '0;
@@ -442,6 +446,7 @@ module bonito_pair_scheduler
             bank_release[bank_select] <= 1'b1;
             event_done <= 1'b1;
             bank_select <= !bank_select;
+            read_select <= !read_select;
             state <= STATE_IDLE;
           end
         end
@@ -675,6 +680,8 @@ module bonito_pair_scheduler
       else $error("Lambda store read return out of step");
       assert (skid_count_next <= 3'(SKID_DEPTH))
       else $error("skid buffer overflow");
+      assert (read_select == bank_select)
+      else $error("read data select out of step with the bank select");
     end
   end
 
