@@ -116,7 +116,7 @@ eco: $(BUILD_DIR)/6_3_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
-$(BUILD_DIR)/scan.inputs: $(BUILD_DIR)/4_place.odb flow/scan.tcl flow/fences.tcl flow/setup.tcl $(SDC) FORCE
+$(BUILD_DIR)/scan.inputs: $(BUILD_DIR)/4_place.odb flow/scan.tcl flow/ports.tcl flow/fences.tcl flow/setup.tcl $(SDC) FORCE
 	$(inputs)
 
 $(BUILD_DIR)/4_2_scan.odb: $(BUILD_DIR)/scan.inputs

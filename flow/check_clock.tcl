@@ -20,50 +20,66 @@ proc verdict {ok text} {
   }
 }
 
-proc ns {seconds} {
-  return [format %.3f [expr {$seconds * 1e9}]]
+proc ns {time} {
+  return [format %.3f $time]
 }
 
 puts "clock: reading $database"
+if {![file exists $database]} {
+  puts "check: FAIL  $database does not exist"
+  exit 1
+}
 read_db $database
 set block [ord::get_db_block]
 
-# slow corner, functional clocks, propagated
+# slow corner, functional clocks
 read_sdc constraints/bonito_hcf.func.sdc
 source $platform_dir/setRC.tcl
-if {[info exists ::env(CHECK_SPEF)]} {
-  read_spef $::env(CHECK_SPEF)
-} else {
-  estimate_parasitics -placement
-}
+
+# Propagate the clocks before any parasitics are set. The estimate leaves ideal clock nets without wires, and the
+# tree then reads about 1.1 ns early.
 set_propagated_clock [all_clocks]
 
-# The insertion delay counts from the clock pins, so drop the aclk pin's allowed offset. The 5% derates would add
-# a spread that no tree has, so arrivals are nominal.
+# Read the database's own extraction when a stage wrote one beside it, the slow corner's if there is one.
+# Before routing the wires are estimated from the placement.
+source flow/parasitics.tcl
+set spef ""
+if {[info exists ::env(CHECK_SPEF)]} {
+  set spef $::env(CHECK_SPEF)
+} else {
+  foreach candidate [list [file rootname $database].slow.spef [file rootname $database].spef] {
+    if {[file exists $candidate]} {
+      set spef $candidate
+      break
+    }
+  }
+}
+if {$spef ne ""} {
+  puts "clock: parasitics from $spef"
+  read_corner_spef $spef
+} else {
+  puts "clock: parasitics estimated from the placement"
+  estimate_parasitics -placement
+}
+
+# The insertion delay counts from the clock pins, so drop the aclk pin's allowed offset. The 5% late derate
+# stays, as in the tree stage's own reading, and scales every arrival alike.
 unset_clock_latency -source [get_clocks aclk]
-unset_timing_derate
 
 # time the design once, which fills in every arrival
 sta::worst_slack_cmd max
 
-# Return a pin's latest rising clock arrival in seconds and its clock, or an empty list when no clock reaches it.
+# Return a pin's latest rising clock arrival in ns and its clock, or an empty list when no clock reaches it.
 proc clock_arrival {pin} {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} {
     return {}
   }
-  set best {}
-  foreach vertex [$pin vertices] {
-    set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-    if {$path eq "NULL"} {
-      continue
-    }
-    set arrival [$path arrival]
-    if {[llength $best] == 0 || $arrival > [lindex $best 0]} {
-      set best [list $arrival [get_name [lindex $clocks 0]]]
-    }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival]} {
+    return {}
   }
-  return $best
+  return [list $arrival [get_name [lindex $clocks 0]]]
 }
 
 # every flip-flop and SRAM clock pin
@@ -130,9 +146,9 @@ foreach group [lsort [dict keys $latest]] {
 if {[dict exists $latest all]} {
   set insertion [lindex [dict get $latest all] 0]
   set skew [expr {$insertion - [lindex [dict get $earliest all] 0]}]
-  verdict [expr {$insertion <= $insertion_limit_ns * 1e-9}] \
+  verdict [expr {$insertion <= $insertion_limit_ns}] \
     "insertion delay [ns $insertion] ns, at most $insertion_limit_ns ns"
-  verdict [expr {$skew <= $skew_limit_ns * 1e-9}] "skew [ns $skew] ns over clk and aclk, at most $skew_limit_ns ns"
+  verdict [expr {$skew <= $skew_limit_ns}] "skew [ns $skew] ns over clk and aclk, at most $skew_limit_ns ns"
 } else {
   verdict 0 "no clock arrival to judge"
 }
@@ -256,7 +272,7 @@ foreach sram $srams {
   }
   puts "clock: [$sram getName] at [ns $sram_time] ns, its $count channel registers [ns $smallest] to [ns $largest] ns later,\
     [ns [expr {$total / $count}]] ns on average"
-  verdict [expr {$largest <= $advance_limit_ns * 1e-9}] \
+  verdict [expr {$largest <= $advance_limit_ns}] \
     "[$sram getName] clocked at most [ns $largest] ns ahead of its channel registers, at most $advance_limit_ns ns"
 }
 

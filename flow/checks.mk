@@ -114,4 +114,7 @@ check-clock: $(CLOCK_DB)
 	test -s $(CLOCK_DB)
 	THREADS=2 CHECK_DB=$(CLOCK_DB) $(OPENROAD) flow/check_clock.tcl 2>&1 | tee $(CHECKS_DIR)/clock/check_clock.log \
 		| grep -E "^(clock|check):"
+	grep -q "^check: pass  insertion delay" $(CHECKS_DIR)/clock/check_clock.log
+	grep -q "^check: pass  skew" $(CHECKS_DIR)/clock/check_clock.log
+	test "$$(grep -c '^check: pass  .* clocked at most' $(CHECKS_DIR)/clock/check_clock.log)" -eq 6
 	grep -qx "check: all passed" $(CHECKS_DIR)/clock/check_clock.log

@@ -64,8 +64,9 @@ guide_unit lane_0 [expr {$core_lx + 10.0}] [expr {$core_mx - 30.0}] $lane_top 0.
 guide_unit lane_1 [expr {$core_mx + 30.0}] [expr {$core_ux - 10.0}] $lane_top 0.65 {{^g_lane\\?\[1\\?\]\.u_lane/}}
 
 # Place globally, driven by congestion. The timing-driven mode stops here in the resizer's rebuffering (RSZ-2008)
-# on a scan flop's output, as it does on other IHP designs with scan, so it stays off.
-global_placement -density 0.60 -routability_driven
+# on a scan flop's output, as it does on other IHP designs with scan, so it stays off. The smaller step bound
+# keeps the placer from stopping on its divergence check (GPL-0307) while a small SRAM channel still overflows.
+global_placement -density 0.60 -routability_driven -max_phi_coef 1.03
 write_db $build_dir/4_1_global.odb
 
 # Repair slew, capacitance and fanout without the two smallest buffers and the delay cells. Trees of sg13g2_buf_1

@@ -218,6 +218,9 @@ foreach members $chains {
   incr chain
 }
 
+# buffer the ports
+source flow/ports.tcl
+
 # report area and slack
 report_design_area
 report_worst_slack -max
