@@ -11,3 +11,7 @@ unset_case_analysis [get_ports test_mode]
 # period here, so that their fan-out is buffered and bounded.
 set_input_delay {*}$clk_outside -max 0.0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$clk_outside -min 0.0 [get_ports {scan_en test_mode}]
+
+# Time the removal of both resets, which the functional mode leaves out. With the synchronizers bypassed the
+# shift mode times it from the pins, so hold repair must see it here.
+unset_path_exceptions -hold -from [get_ports {rst_n aresetn}]
