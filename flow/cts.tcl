@@ -178,7 +178,9 @@ foreach bterm [$block getBTerms] {
   }
   set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "backward"}]
   foreach inst [next_flops [$bterm getNet] $direction 3] {
-    if {[lsearch -exact [dict get $port_registers $side] $inst] < 0 && [$inst findITerm SCD] ne "NULL"} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[lsearch -exact [dict get $port_registers $side] $inst] < 0 && [$inst findITerm SCD] ne "NULL" &&
+        $clock_net eq [[$block findBTerm clk] getNet]} {
       dict lappend port_registers $side $inst
     }
   }
@@ -190,6 +192,14 @@ dict for {side registers} $port_registers {
   }
 }
 
+# Split the clock gates by the slack of their enables, and legalize them.
+source flow/clock_gates.tcl
+estimate_parasitics -placement
+lassign [split_clock_gates 1.5] split copies
+puts "cts: $split clock gates split into $copies further copies"
+puts "cts: [join_fences] gate copies joined the fence they lie in"
+detailed_placement -max_displacement {1000 200}
+
 # Build the trees within the fanout limit of 8, with leaf clusters of 8, a buffer every 400 um on the trunk and
 # one at every branch longer than 20 um. Without the branch buffers the top of a small subtree drove all 32 of
 # its lower branches at once.
@@ -198,7 +208,40 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_b
   -branching_point_buffers_distance 20 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -repair_clock_nets
 puts "cts: [join_fences] tree buffers joined the fence they lie in"
+
+# Repeat the wire from each clock pin to the tree's root buffer, which the tree builder leaves unbuffered.
+foreach clock {clk aclk} {
+  set bterm [$block findBTerm $clock]
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set port_net [$bterm getNet]
+  set repeaters 0
+  foreach iterm [$port_net getITerms] {
+    lassign [centre [$iterm getInst]] x y
+    set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set stages [expr {int($length / (400.0 * $dbu))}]
+    if {$stages == 0} {
+      continue
+    }
+    $iterm disconnect
+    set driver_net $port_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set fraction [expr {$stage / double($stages)}]
+      set buffer [new_buffer ${clock}_root_repeater_$repeaters sg13g2_buf_16 \
+        [expr {$pin_x + $fraction * ($x - $pin_x)}] [expr {$pin_y + $fraction * ($y - $pin_y)}]]
+      [$buffer findITerm A] connect $driver_net
+      set driver_net [[$buffer findITerm X] getNet]
+      $driver_net setSigType CLOCK
+      incr repeaters
+    }
+    $iterm connect $driver_net
+    puts [format "cts: %d repeaters on the %.0f um from the %s pin to [[$iterm getInst] getName]" $stages \
+      [expr {$length / double($dbu)}] $clock]
+  }
+}
 detailed_placement -max_displacement {1000 200}
+write_db $build_dir/5_1_tree.odb
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set taps [ungated_taps]
@@ -302,6 +345,11 @@ source constraints/bonito_hcf.flow.sdc
 estimate_parasitics -placement
 report_corners "cts: before repair"
 
+# Repair slew, capacitance and fanout with the clocks propagated. The split clock gates multiply the loads of
+# their enable nets.
+repair_design
+report_corners "cts: after design repair"
+
 # Repair setup at both corners, on the worst quarter of the failing endpoints. The rest waits for the RTL's own
 # timing fixes. Delay cells stay barred, since the resizer takes them for buffers.
 repair_timing -setup -skip_last_gasp -repair_tns 25
@@ -311,6 +359,11 @@ report_corners "cts: after setup repair"
 unset_dont_use [get_lib_cells sg13g2_dlygate*]
 repair_timing -hold -hold_margin 0.03
 report_corners "cts: after hold repair"
+
+# Repair the slews that the delay cells leave on long wires, at the SRAM inputs above all.
+set_dont_use [get_lib_cells sg13g2_dlygate*]
+repair_design
+report_corners "cts: after second design repair"
 
 # legalize the repair
 puts "cts: [join_fences] repair cells joined the fence they lie in"

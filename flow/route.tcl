@@ -28,6 +28,21 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Repair slew, capacitance, setup and hold on the global routes, and route the changes again.
+estimate_parasitics -global_routing
+report_corners "route: before repair"
+global_route -start_incremental
+set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
+repair_design
+repair_timing -setup -skip_last_gasp -repair_tns 25
+unset_dont_use [get_lib_cells sg13g2_dlygate*]
+repair_timing -hold -hold_margin 0.03
+set_dont_use [get_lib_cells sg13g2_dlygate*]
+repair_design
+detailed_placement -max_displacement {1000 200}
+global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_congestion_repair.rpt
+report_corners "route: after repair"
+
 # Repair antennas with the kit's diode, which reroutes the nets it touches.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 global_connect
