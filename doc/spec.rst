@@ -459,7 +459,9 @@ channel reserves room for them. The read path does not need an earlier SRAM cloc
 leaves about 1.45 ns for wire and setup.
 
 Clock gates sit in every unit that has a natural enable (lane advance, FIFO writes, register writes, table
-writes). Each gate's test enable is driven by ``scan_en``.
+writes). Each gate's test enable is driven by ``scan_en``. The clock-tree stage copies every gate over groups
+of its registers taken by place, eight registers to a copy where the enable has at least 1.5 ns of slack and
+64 otherwise, so that each copy sits among its registers near the leaves of the tree.
 
 Test
 ^^^^

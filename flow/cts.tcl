@@ -1,7 +1,6 @@
 # Bonito-HCF clock tree
 
 source flow/setup.tcl
-source flow/fences.tcl
 source flow/corners.tcl
 read_db $build_dir/4_2_scan.odb
 read_sdc constraints/bonito_hcf.flow.sdc
@@ -133,6 +132,22 @@ proc add_stage {net name beside} {
   return $buffer
 }
 
+# Note each SRAM channel's registers, then release the placement fences. Legalizing some 2,000 tree buffers
+# and 1,500 gate copies inside full fences moved cells by up to 390 um and lengthened the wires by 15%.
+set channel_registers {}
+for {set index 0} {$index < [llength [find_srams]]} {incr index} {
+  set registers {}
+  foreach inst [[$block findGroup channel_$index] getInsts] {
+    if {[$inst findITerm SCD] ne "NULL"} {
+      lappend registers $inst
+    }
+  }
+  lappend channel_registers $registers
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Take the SRAM clock pins off the tree builder's net. It would balance them against the clock gates' subtrees
 # with long delay chains, so they are hung on the finished tree below.
 set srams [find_srams]
@@ -197,7 +212,6 @@ source flow/clock_gates.tcl
 estimate_parasitics -placement
 lassign [split_clock_gates 1.5] split copies
 puts "cts: $split clock gates split into $copies further copies"
-puts "cts: [join_fences] gate copies joined the fence they lie in"
 detailed_placement -max_displacement {1000 200}
 
 # Build the trees within the fanout limit of 8, with leaf clusters of 8, a buffer every 400 um on the trunk and
@@ -207,7 +221,6 @@ set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 400 \
   -branching_point_buffers_distance 20 -buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -repair_clock_nets
-puts "cts: [join_fences] tree buffers joined the fence they lie in"
 
 # Repeat the wire from each clock pin to the tree's root buffer, which the tree builder leaves unbuffered.
 foreach clock {clk aclk} {
@@ -252,12 +265,9 @@ puts [format "cts: clk registers arrive at %.3f ns on average, %d ungated taps" 
 # registers, the middle of the 0 to 0.3 ns that the hold of its inputs asks for.
 set index 0
 foreach sram $srams {
-  set group [$block findGroup channel_$index]
   set channel {}
-  foreach inst [$group getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
-      lappend channel [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-    }
+  foreach inst [lindex $channel_registers $index] {
+    lappend channel [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
   }
   set target [expr {[mean $channel] - 0.15}]
   set pin_box [[$sram findITerm A_CLK] getBBox]
@@ -335,7 +345,6 @@ while {$clk_mean - $aclk_mean > 0.05 && $stages < 40} {
 puts [format "cts: %d aclk delay stages, aclk registers at %.3f ns against %.3f for clk" $stages $aclk_mean $clk_mean]
 
 # legalize the tree
-puts "cts: [join_fences] clock buffers joined the fence they lie in"
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 
@@ -366,7 +375,6 @@ repair_design
 report_corners "cts: after second design repair"
 
 # legalize the repair
-puts "cts: [join_fences] repair cells joined the fence they lie in"
 detailed_placement -max_displacement {1000 200}
 check_placement -verbose
 estimate_parasitics -placement
