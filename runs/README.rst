@@ -91,8 +91,17 @@ completeness only. "Not run" means the run did not reach that measurement.
      - global route not run
      - not run
      - 2.63 mm\ :sup:`2` design area, 49.66% of a 2,057 x 2,570 um core
+   * - r09
+     - 10e75ee
+     - Detailed placement (CI run)
+     - -0.063
+     - -0.21
+     - -0.703
+     - global route not run
+     - not run
+     - 2.61 mm\ :sup:`2` design area, 49.43% of a 2,057 x 2,570 um core
 
 The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
 checks, r04 fenced placement (a step back, whose fences were taken out again), r05 the placement of
-the committed flow, r06 the placement with the control paths registered and slews bounded, r07 the first pass to GDS, and r08
-the CI placement of the committed flow.
+the committed flow, r06 the placement with the control paths registered and slews bounded, r07 the first pass to GDS, r08
+the CI placement of the committed flow, and r09 the CI placement after the scheduler-to-builder fix.

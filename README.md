@@ -29,8 +29,8 @@ r01 on the same RTL at 30c383a).
 | Lane count (`LANES`) | 2 or 3, nearer the planned size | 2 | r01 |
 | Cells after synthesis, two lanes | planned 33,000 (corrected to about 100,000); sign-off allows 99,000 without buffers and ties | 103,662 (97,274 without buffers and ties) | r01 |
 | Cells after synthesis, three lanes | | 133,597 (125,799) | r01 |
-| Placed setup WNS / TNS, `func`, slow corner, 5% OCV, 0.21 ns uncertainty | within 5% of the period (-0.36 ns) | -0.429 ns / -7.20 ns (missed by 0.07 ns); -0.161 ns / -1.28 ns with slews bounded in repair | r08, commit 03b3bf7; r06, commit 7eeddd9 |
-| Placed utilization | 56% | 49.66% placed cells; the outline holds 56.0% of the planned area (30% growth) | r08 |
+| Placed setup WNS / TNS, `func`, slow corner, 5% OCV, 0.21 ns uncertainty | within 5% of the period (-0.36 ns) | -0.063 ns / -0.21 ns (met) | r09 (CI), commit 10e75ee |
+| Placed utilization | 56% | 49.43% placed cells; the outline holds 56.0% of the planned area (30% growth) | r09 |
 | Core aspect (height / width) | 1.25 | 1.2498 | r02 |
 | Routed setup WNS, `func`, slow corner, extracted | 0 ns | -3.168 ns (missed) | r07, flow of commit 794b541 |
 | Routed hold WNS, all modes and corners | 0 ns | -0.557 ns in `shift` (missed) | r07 |
@@ -55,8 +55,8 @@ Closed:
   RTL together with the mutant and coverage checks of `signoff`, in CI.
 - Constraints for the `func` and `shift` modes (`constraints/`), synthesis with ORFS, and the project's own
   floorplan, power-grid, placement, scan, clock-tree, routing, ECO and final stages (`flow/`), with the GDS
-  from `make gds`. Placement met the -0.36 ns goal with slews bounded in repair (run r06, -0.161 ns) and misses it by 0.07 ns
-  with the faster repair that CI now runs (run r08, -0.429 ns).
+  from `make gds`. Placement meets the -0.36 ns goal in CI (run r09, -0.063 ns), after the read-data mux and
+  the builder's count clear were taken off the scheduler's event start.
 - The two-copy test top `bonito_pair` (RTL, testbench, flow, sign-off configuration), the view scripts
   (`make views`), flat timing and the correlation script.
 - The project's own checks: four-state reset simulation (`make reset-x`), scan shift through every traced
