@@ -10,14 +10,18 @@ create_clock -name clk -period 7.14 [get_ports clk]
 # the period, as at each copy's own pins.
 create_clock -name aclk -period 14.28 -waveform {0 7.14} [get_ports aclk]
 
-# The aclk pin may arrive up to 0.2 ns before or after the clk pin (Bonito-HCF integration notes, Clock pins). Model that
-# difference as source latency on aclk, early and late.
-set_clock_latency -source -early -0.2 [get_clocks aclk]
-set_clock_latency -source -late 0.2 [get_clocks aclk]
-
 # uncertainty
 set_clock_uncertainty -setup 0.21 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# The aclk pin may arrive up to 0.2 ns before or after the clk pin (Bonito-HCF integration notes, Clock pins). Add that
+# difference to the paths between the two clocks only. As source latency on aclk it would also count twice on every
+# path from aclk to aclk, whose two ends see the same edge. An inter-clock uncertainty replaces the clock's own, so
+# these values hold both.
+set_clock_uncertainty -setup 0.41 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup 0.41 -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold 0.25 -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold 0.25 -from [get_clocks aclk] -to [get_clocks clk]
 
 # on-chip variation
 # The copies' Liberty views carry no derate of their own, so these derates reach their arcs as they reach every

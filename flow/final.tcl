@@ -20,6 +20,20 @@ foreach net [$block getNets] {
 }
 puts "final: $renamed nets renamed"
 
+# Rename the tree's and the resizer's nets and cells whose names hold a slash that is no hierarchy level, such as
+# clknet_5_30_0_u_bank_b\/output_clk. A SPEF reader that swaps the divider for another character loses their
+# wires, and the clock tree then times without them.
+set flattened 0
+foreach object [concat [$block getNets] [$block getInsts]] {
+  set name [$object getName]
+  if {[string first "\\/" $name] >= 0 ||
+      [regexp {^(clknet|clkbuf|delaybuf|delaynet|clone|clonenet|split)[^/]*/} $name]} {
+    $object rename [string map {"\\/" _ / _} $name]
+    incr flattened
+  }
+}
+puts "final: $flattened tool-made names without a hierarchy level renamed"
+
 # write the views
 write_db $build_dir/6_final.odb
 write_verilog $build_dir/6_final.v

@@ -5,6 +5,7 @@ VIEWS_DIR := build/views
 VIEW_DB ?= $(BUILD_DIR)/6_final.odb
 VIEW_ROLES := slow typical fast
 VIEW_LIBS := $(foreach role,$(VIEW_ROLES),$(VIEWS_DIR)/bonito_hcf.$(role).lib)
+THREADS ?= 4
 
 .PHONY: views
 views: $(VIEW_LIBS) $(VIEWS_DIR)/bonito_hcf.lef $(VIEWS_DIR)/bonito_hcf.v $(VIEWS_DIR)/bonito_hcf.sdc \
@@ -12,7 +13,7 @@ views: $(VIEW_LIBS) $(VIEWS_DIR)/bonito_hcf.lef $(VIEWS_DIR)/bonito_hcf.v $(VIEW
 
 $(VIEWS_DIR)/bonito_hcf.%.lib: $(VIEW_DB) flow/views.tcl flow/parasitics.tcl constraints/bonito_hcf.views.sdc
 	@mkdir -p $(VIEWS_DIR)
-	VIEW_ROLE=$* VIEW_DB=$(VIEW_DB) THREADS=4 $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views.$*.log
+	VIEW_ROLE=$* VIEW_DB=$(VIEW_DB) THREADS=$(THREADS) $(OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/views.$*.log
 
 $(VIEWS_DIR)/bonito_hcf.lef $(VIEWS_DIR)/bonito_hcf.v: $(VIEWS_DIR)/bonito_hcf.slow.lib
 
@@ -30,7 +31,7 @@ $(VIEWS_DIR)/bonito_hcf.gds: $(BUILD_DIR)/6_final.gds
 
 # two-copy test top
 PAIR_DIR ?= build/bonito_pair
-PAIR_OPENROAD := PAIR_BUILD_DIR=$(PAIR_DIR) THREADS=4 $(OPENROAD)
+PAIR_OPENROAD := PAIR_BUILD_DIR=$(PAIR_DIR) THREADS=$(THREADS) $(OPENROAD)
 PAIR_VIEWS := $(VIEW_LIBS) $(VIEWS_DIR)/bonito_hcf.lef $(foreach role,$(VIEW_ROLES),$(VIEWS_DIR)/bonito_hcf.$(role).latency.tcl)
 PAIR_SDC := constraints/bonito_pair.func.sdc constraints/bonito_pair.shift.sdc
 PAIR_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -41,7 +42,7 @@ pair-synth: $(PAIR_DIR)/1_synth.v
 pair-floorplan: $(PAIR_DIR)/2_floorplan.odb
 pair-pdn: $(PAIR_DIR)/3_pdn.odb
 pair-place: $(PAIR_DIR)/4_place.odb
-pair-cts: $(PAIR_DIR)/5_cts.odb
+pair-cts: $(PAIR_DIR)/5_1_hold.odb
 pair-route: $(PAIR_DIR)/6_2_route.odb
 pair-final: $(PAIR_DIR)/6_final.odb
 pair-gds: $(PAIR_DIR)/6_final.gds
@@ -65,10 +66,14 @@ $(PAIR_DIR)/4_place.odb: $(PAIR_DIR)/3_pdn.odb flow/pair/place.tcl
 $(PAIR_DIR)/5_cts.odb: $(PAIR_DIR)/4_place.odb flow/pair/cts.tcl
 	$(PAIR_OPENROAD) flow/pair/cts.tcl 2>&1 | tee $(PAIR_DIR)/5_cts.log
 
-$(PAIR_DIR)/6_2_route.odb: $(PAIR_DIR)/5_cts.odb flow/pair/route.tcl
+# reset hold in shift at the fast corner
+$(PAIR_DIR)/5_1_hold.odb: $(PAIR_DIR)/5_cts.odb flow/pair/hold.tcl constraints/bonito_pair.shift.sdc
+	CORNER_ROLE=fast $(PAIR_OPENROAD) flow/pair/hold.tcl 2>&1 | tee $(PAIR_DIR)/5_1_hold.log
+
+$(PAIR_DIR)/6_2_route.odb: $(PAIR_DIR)/5_1_hold.odb flow/pair/route.tcl
 	$(PAIR_OPENROAD) flow/pair/route.tcl 2>&1 | tee $(PAIR_DIR)/6_2_route.log
 
-$(PAIR_DIR)/6_final.odb $(PAIR_DIR)/6_final.def $(PAIR_DIR)/6_final.v: $(PAIR_DIR)/6_2_route.odb flow/pair/final.tcl
+$(PAIR_DIR)/6_final.odb $(PAIR_DIR)/6_final.def $(PAIR_DIR)/6_final.v &: $(PAIR_DIR)/6_2_route.odb flow/pair/final.tcl
 	$(PAIR_OPENROAD) flow/pair/final.tcl 2>&1 | tee $(PAIR_DIR)/6_final.log
 
 $(PAIR_DIR)/6_final.%.spef: $(PAIR_DIR)/6_final.odb flow/pair/extract.tcl flow/parasitics.tcl

@@ -31,14 +31,19 @@ proc write_corner_spef {spef capacitance_scale} {
     error "parasitics: $spef.raw has no C_UNIT line of 1 PF"
   }
   set text [string map [list "*C_UNIT 1 PF" "*C_UNIT $capacitance_scale PF"] $text]
+
+  # Keep the divider that write_spef declares. It escapes the slash in a clock tree net named after a flat net
+  # (clknet_0_u_bank_a\/data_clk) and leaves the other slashes bare, and OpenROAD and sta read both kinds with that
+  # divider. With another divider the escaped names are not found, and the clock tree loses its wires.
   set out [open $spef w]
-  puts -nonewline $out [flat_divider $text]
+  puts -nonewline $out $text
   close $out
   puts "parasitics: wrote $spef with capacitance scale $capacitance_scale"
 }
 
-# Return SPEF text whose names keep their slashes. A flat layout names its cells after the hierarchy it came from
-# (u_bank_a/u_sram_lo), so a slash there is part of the name and must not read as a level of hierarchy.
+# Return SPEF text whose names keep their slashes, for the placement estimate. A flat layout names its cells after
+# the hierarchy it came from (u_bank_a/u_sram_lo), so a slash there is part of the name and must not read as a level
+# of hierarchy.
 proc flat_divider {text} {
   set head [string range $text 0 [string first "*D_NET" $text]]
   if {[regexp -line {^\*\d+ \S*[^\\\s]/} $head]} {

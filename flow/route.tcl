@@ -8,11 +8,12 @@ read_sdc constraints/bonito_hcf.flow.sdc
 source $platform_dir/setRC.tcl
 file mkdir $build_dir/reports
 
-# Route signals on Metal2 to Metal5, and keep Metal2 and Metal3 lightly loaded, because a crowded Metal2 slows
-# the detailed router most.
+# Route signals on Metal2 to Metal5, and keep Metal2 lightly loaded, because a crowded Metal2 slows the
+# detailed router most. Metal3 keeps more of its tracks: at 0.5 the read data leaving the SRAM channels' east
+# mouths overflowed it by up to 28 tracks.
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 

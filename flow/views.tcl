@@ -69,6 +69,41 @@ if {$routed} {
   read_corner_spef $spef
 }
 
+# report loaded drivers without parasitics
+# A name that the SPEF reader cannot find leaves its net without wires and the view too fast, with a warning only.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set section ""
+set missing {}
+set unresolved 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
+    continue
+  }
+  if {$section eq "" || ![regexp {^ (\S+)$} $line -> name]} {
+    continue
+  }
+  if {$section eq "partially unannotated"} {
+    lappend missing $name
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    incr unresolved
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net in {"" NULL}} {
+    continue
+  }
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]] > 0} {
+    lappend missing $name
+  }
+}
+puts "views: [llength $missing] loaded drivers without full parasitics[expr {[llength $missing] ? ": [lrange $missing 0 9]" : ""}]"
+puts "views: $unresolved unannotated drivers not found by name"
+
 # constraints
 read_sdc constraints/bonito_hcf.views.sdc
 if {$tree_built} {

@@ -5,6 +5,10 @@ design = "designs/bonito_pair.json"
 related_clocks = [["clk", "aclk"]]
 patience = 4
 
+# The top plans no logic of its own at synthesis. Its port buffers, antenna cells and clock tree come later, and the
+# copies' own cells are not counted.
+cells = 0
+
 [files]
 synth = "build/bonito_pair/1_synth.v"
 odb = "build/bonito_pair/6_final.odb"
@@ -35,17 +39,25 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # resets
+# At this level both resets reach only the copies' pins. The two-flop synchronizers behind them are inside the
+# hardened copies, where this check does not look, and are proved at the copy's own level.
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
-reason = "each reset pin enters a two-flop synchronizer on its own clock in both copies"
+reason = "each reset pin enters a two-flop synchronizer on its own clock in both copies, proved at the copy's level"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "aresetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizers of both copies, so the tester drives the resets directly"
+
+# tied response bits
+[[crossing]]
+scheme = "static"
+from = ["u_west.axi_bresp[0]", "u_west.axi_rresp[0]", "u_east.axi_bresp[0]", "u_east.axi_rresp[0]"]
+reason = "each copy answers only OKAY or SLVERR, so the low bit of both responses is tied low and its view gives the pin a constant function"
 
 # drivers and loads, as at one copy's pins
 [[timing.port]]

@@ -24,8 +24,15 @@ foreach pin {u_west/clk u_east/clk u_west/aclk u_east/aclk} {
 set ::clock_tree_built 1
 read_sdc constraints/bonito_pair.func.sdc
 estimate_parasitics -placement
+
+# Keep repair off the nets between the copies. Their pins touch, so a buffer there would have to stand in a margin
+# and would turn the abutment into a long route.
+set_dont_touch [get_nets -of_objects [get_pins u_east/chain_in_*]]
 repair_design
-repair_timing -setup -hold -hold_margin 0.03
+
+# The pair has few cells of its own, so the stock cap of hold buffers (a fifth of the cells) stops repair at the
+# input ports long before they are met. Allow as many buffers as there are cells.
+repair_timing -setup -hold -hold_margin 0.03 -max_buffer_percent 100
 detailed_placement -max_displacement {200 100}
 check_placement
 

@@ -1,7 +1,7 @@
 # Bonito-HCF two-copy test top routing
 
 source flow/pair/setup.tcl
-read_db $build_dir/5_cts.odb
+read_db $build_dir/5_1_hold.odb
 set ::clock_tree_built 1
 read_sdc constraints/bonito_pair.func.sdc
 source $platform_dir/setRC.tcl

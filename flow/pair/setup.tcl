@@ -28,9 +28,12 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set signal_bottom_layer Metal2
 set signal_top_layer Metal5
 
-# The flow's own sessions time the slow corner, and the constraints take the copies' latency for it.
+# corner libraries
+# A session times one corner, the slow one unless CORNER_ROLE names another, and the constraints take the copies'
+# latency for that corner.
 if {![info exists ::env(CORNER_ROLE)]} {
   set ::env(CORNER_ROLE) slow
 }
-read_liberty $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $views_dir/bonito_hcf.slow.lib
+set cell_corner [dict get {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} $::env(CORNER_ROLE)]
+read_liberty $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
+read_liberty $views_dir/bonito_hcf.$::env(CORNER_ROLE).lib
