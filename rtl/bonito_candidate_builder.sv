@@ -844,15 +844,24 @@ module bonito_candidate_builder
 
   assign idle = (state == STATE_IDLE) && (current == lambda_count) && !push;
 
+`ifndef SYNTHESIS
+  // Arm the checks only after the reset has been seen, because the reset reaches the unit on a clock edge
+  // and a random start can break a check before then.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   // check that the divider and the builder are free when started
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(divide_start && divide_busy))
       else $error("divider started while busy");
       assert (!event_start || idle)
       else $error("event started while the builder is busy");
     end
   end
+`endif
 
 endmodule

@@ -331,12 +331,24 @@ module bonito_dca_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && slot_valid && !slot_group_start) begin
-      assert (!pion_seen[slot_pion_index])
-      else $error("pion %0d reached the lane twice in one group", slot_pion_index);
+`ifndef SYNTHESIS
+  // Arm the checks only after the reset has been seen, because the reset reaches the unit on a clock edge
+  // and a random start can break a check before then.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      if (advance && slot_valid && !slot_group_start) begin
+        assert (!pion_seen[slot_pion_index])
+        else $error("pion %0d reached the lane twice in one group", slot_pion_index);
+      end
     end
   end
+`endif
 
   // check that a group lasts long enough for the two momentum slots
   localparam int LENGTH_WIDTH = $clog2(STAGES + 1);
@@ -354,11 +366,16 @@ module bonito_dca_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && slot_group_start) begin
-      assert (group_length >= FULL_LENGTH)
-      else $error("group of %0d advances is shorter than the lane", group_length);
+`ifndef SYNTHESIS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+    end else if (reset_seen) begin
+      if (advance && slot_group_start) begin
+        assert (group_length >= FULL_LENGTH)
+        else $error("group of %0d advances is shorter than the lane", group_length);
+      end
     end
   end
+`endif
 
 endmodule

@@ -176,12 +176,24 @@ module bonito_mass_unit
   assign out_pion_index = stage_pion_index[STAGES-1];
   assign busy = |stage_valid;
 
+`ifndef SYNTHESIS
+  // Arm the checks only after the reset has been seen, because the reset reaches the unit on a clock edge
+  // and a random start can break a check before then.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   // check that the copied pass flag agrees with every pair taken
-  always_ff @(posedge clk) begin
-    if (advance && in_valid) begin
-      assert (xi_local == in_xi)
-      else $error("pass flag changed while a pair entered the mass unit");
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      if (advance && in_valid) begin
+        assert (xi_local == in_xi)
+        else $error("pass flag changed while a pair entered the mass unit");
+      end
     end
   end
+`endif
 
 endmodule

@@ -140,13 +140,22 @@ module bonito_pair_queue
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks only after the reset has been seen, because the reset reaches the unit on a clock edge
+  // and a random start can break a check before then.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   // check that no pair is dropped
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (count_next <= COUNT_WIDTH'(DEPTH))
       else $error("pair queue overflow");
     end
   end
+`endif
 
 endmodule

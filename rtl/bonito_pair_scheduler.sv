@@ -648,9 +648,17 @@ module bonito_pair_scheduler
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks only after the reset has been seen, because the reset reaches the unit on a clock edge
+  // and a random start can break a check before then.
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       if (consume && slot_start) begin
         assert (!group_open || group_pions == pions)
         else $error("group ended after %0d of %0d pions", group_pions, pions);
@@ -670,7 +678,7 @@ module bonito_pair_scheduler
   // check the read returns against the banks and the store
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+    end else if (reset_seen) begin
       assert (bank_read_valid[bank_select] == (port_builder[READ_LATENCY] || (port_token[READ_LATENCY]
               && port_real[READ_LATENCY]) || (load_valid[READ_LATENCY] && !load_from_store[READ_LATENCY]
               && load_is_active[READ_LATENCY])))
@@ -684,5 +692,6 @@ module bonito_pair_scheduler
       else $error("read data select out of step with the bank select");
     end
   end
+`endif
 
 endmodule
