@@ -1,8 +1,8 @@
 Bonito-HCF integration notes
 ============================
 
-These notes tell you how to place and connect Bonito-HCF in a chip. The views that they refer to are not
-built yet, and this page says so where it matters.
+These notes tell you how to place and connect Bonito-HCF in a chip. The views that they refer to are built
+by ``make views`` from the routed block.
 
 Clock pins
 ----------
@@ -53,8 +53,9 @@ file (``bonito_hcf.slow.latency.tcl`` and so on) that sets ``copy_latency(clk)``
 that arrival in ns. Add it to every input and output delay that you give relative to the macro's clock pin.
 
 The SRAMs' fast view is characterized at -55 C, against -40 C for the standard cells, so fast-corner
-figures of paths through an SRAM rest on that view. Until the block is routed, the views come from an earlier
-database (``make views VIEW_DB=...``), and their figures are estimates.
+figures of paths through an SRAM rest on that view. ``make views VIEW_DB=...`` writes views from an earlier
+database while the block is being built, and their figures are then estimates. Check the line of each view
+log that counts the drivers without full parasitics: it must be zero for a view from the routed block.
 
 Two-copy test top
 -----------------
@@ -208,6 +209,11 @@ arrives up to 2.5 ns after the mean clock arrival at ``u_west``'s registers, and
 valid 2.5 ns before the next clock edge reaches the registers of the next copy east. The clock ports sit
 midway between the two copies' clock pins, and each clock reaches both copies through a symmetric tree.
 
+At this level the allowed 0.2 ns between the ``aclk`` and ``clk`` pins is applied as uncertainty between the
+two clocks (0.41 ns for setup and 0.25 ns for hold, each including the clock's own uncertainty). As source
+latency on ``aclk``, which the macro's own constraints use, it would also count on every path from ``aclk``
+to ``aclk``, whose two ends see the same edge.
+
 The chain path between the copies is timed twice. Sign-off times the top with each copy as its Liberty view,
 and ``make flat-timing`` times the same layout flat from the netlists and parasitics of both levels.
 ``make correlate`` runs both at every corner, one corner to a session, and fails when the chain path's setup
@@ -223,5 +229,6 @@ whole die, which joins both copies' TopMetal1 supply pins and stands in for the 
 stand in margins around the copies, with Metal1 rails, Metal5 straps and TopMetal1 straps of their own. Each
 copy input, and each gate that a copy drives, gets an antenna cell beside it, because the copies' abstracts
 carry no antenna figures. The chain inputs of ``u_east`` need none, since they touch the pins of ``u_west``
-that drive them.
+that drive them. A hold stage after the clock tree repairs the reset inputs in ``shift`` at the fast corner,
+where the tester drives both resets directly.
 

@@ -41,7 +41,12 @@ repair_timing -hold -hold_margin 0.03
 set_dont_use [get_lib_cells sg13g2_dlygate*]
 repair_design
 detailed_placement -max_displacement {1000 200}
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_1_congestion_repair.rpt
+global_route -end_incremental -allow_congestion
+
+# Route globally again from scratch, because the incremental pass runs no congestion iterations and left the
+# repair's changes overflowing.
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/6_1_congestion_repair.rpt -verbose
+estimate_parasitics -global_routing
 report_corners "route: after repair"
 
 # Repair antennas with the kit's diode, which reroutes the nets it touches.
