@@ -140,7 +140,11 @@ $(BUILD_DIR)/droute.inputs: $(BUILD_DIR)/6_1_grt.odb flow/droute.tcl flow/setup.
 $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/droute.inputs
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD_DIR)/6_2_route.log
 
-$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/6_2_route.odb flow/eco.tcl flow/corners.tcl flow/setup.tcl $(SDC) FORCE
+# The detailed-route recipe writes the extraction after its database.
+$(BUILD_DIR)/6_2_route.spef: $(BUILD_DIR)/6_2_route.odb
+	@test -f $@
+
+$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/6_2_route.odb $(BUILD_DIR)/6_2_route.spef flow/eco.tcl flow/corners.tcl flow/setup.tcl $(SDC) FORCE
 	$(inputs)
 
 $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/eco.inputs

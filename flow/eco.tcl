@@ -26,16 +26,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# repair slew, capacitance, setup and hold
+# Repair slew, capacitance and hold. Setup is left to the global-route stage: the nets that setup repair adds
+# here have no parasitics in the old extraction, and on the r07 database its -0.483 ns read -1.600 ns once
+# the new routes were extracted.
 global_route -start_incremental
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
 repair_design
-repair_timing -setup -skip_last_gasp
 unset_dont_use [get_lib_cells sg13g2_dlygate*]
 repair_timing -hold -hold_margin 0.03
 report_corners "eco: after repair, on the old extraction"
 
-# Free the new and resized cells, legalize them among the locked ones, and unlock the rest.
+# Free the new and resized cells and legalize them among the locked ones.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -45,55 +46,190 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement -max_displacement {1000 200}
+puts "eco: [llength $changed] new or resized cells"
+
+# Collect the signal and clock nets on a list of cells, by name.
+proc signal_nets {insts} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Destroy the wires of a set of nets, so that the routers take them afresh.
+proc clear_wires {nets} {
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# Clear the nets on those cells. The nets on SRAM pins are cleared with them, because the detailed router stops
+# on their pin access wires when it reads them back (DRT-1010).
+set touched [signal_nets $changed]
+if {[dict size $touched] > 0} {
+  set touched [dict merge $touched [signal_nets [find_srams]]]
+}
+clear_wires $touched
+
+# Route the change globally, and repair the antennas that the detailed routes of the last stage broke, while
+# the rows are still free of fill. The old cells stay locked, so that the diodes push no routed cell aside.
+global_route -end_incremental -congestion_report_file $build_dir/reports/6_3_congestion.rpt
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "eco: [llength $changed] new or resized cells"
 
-# Clear the wires of every net on those cells, so that the routers take them afresh. The nets on SRAM pins are
-# cleared too, because the detailed router stops on their pin access wires when it reads them back (DRT-1010).
-set touched [dict create]
-foreach inst [concat $changed [find_srams]] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
-    }
+# Clear the touched nets again, with the nets of the new diodes. On a database that is mostly routed in detail,
+# repair_antennas writes the global routes of the other nets into it as wires, to measure them, and leaves
+# them there. The detailed router then takes them for routing that ends off the pins' access points
+# (DRT-1231).
+set diodes {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+    lappend diodes $inst
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
+if {[llength $diodes] > 0} {
+  set touched [dict merge $touched [signal_nets $diodes] [signal_nets [find_srams]]]
 }
-puts "eco: [dict size $touched] nets routed again"
+clear_wires $touched
+puts "eco: [llength $diodes] diodes, [dict size $touched] nets routed again"
 
-# Route the change globally, and repair the antennas that the detailed routes of the last stage broke, while
-# the rows are still free of fill.
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_3_congestion.rpt
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-
-# fill and route
+# fill
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
-set drc_report $build_dir/reports/6_3_route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
 
-# Count the markers that the router left.
-set violations 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report]
-  foreach line [split [read $channel] \n] {
-    if {[string match "violation type*" [string trim $line]]} {
-      incr violations
+# Save the database ahead of the detailed router, so that a retry in this or a new session can start from it.
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
+write_db $build_dir/6_3_eco_preroute.odb
+puts "eco: database before detailed route written"
+
+# Count the markers in a router report.
+proc count_markers {report} {
+  set count 0
+  if {[file exists $report]} {
+    set channel [open $report]
+    foreach line [split [read $channel] \n] {
+      if {[string match "violation type*" [string trim $line]]} {
+        incr count
+      }
+    }
+    close $channel
+  }
+  return $count
+}
+
+# Run the detailed router once. The result is "done" with the markers left, "access" with the pins that it
+# found without an access point (DRT-1231), or "error" with the message that stopped it.
+proc route_detailed {drc_report args} {
+  file delete $drc_report
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1 {*}$args} message]
+  set messages [utl::teeStringEnd]
+  if {!$failed} {
+    return [list done [count_markers $drc_report]]
+  }
+  set pins {}
+  foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $messages] {
+    lappend pins $pin
+  }
+  if {$message eq "DRT-1231" && [llength $pins] > 0} {
+    return [list access [lsort -unique $pins]]
+  }
+  return [list error $message]
+}
+
+# Collect the nets on the cells of router pin names (cell/pin, or PIN/port). Every net on such a cell is taken,
+# because the cell's access points were all chosen afresh, and its other pins can fail the same way later.
+proc pin_nets {pins} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach pin $pins {
+    set split [string last / $pin]
+    set owner [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $owner]
+    if {$inst ne "NULL"} {
+      set nets [dict merge $nets [signal_nets [list $inst]]]
+    } elseif {$owner eq "PIN"} {
+      set bterm [$block findBTerm [string range $pin [expr {$split + 1}] end]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        dict set nets [[$bterm getNet] getName] [$bterm getNet]
+      }
     }
   }
-  close $channel
+  return $nets
 }
-puts "eco: $violations violations left"
+
+# Route the touched nets among the old wires. The router reads the old wires back, and one may end on a pin where
+# this session's pin access no longer puts an access point, on a cell that did not change (DRT-1231). Clear the
+# nets on the cells it names and route again, up to three times. pin_access comes first in each retry, because
+# it rebuilds the router's copy of the design that the stopped run left behind.
+set drc_report $build_dir/reports/6_3_route_drc.rpt
+set branch kept
+set rounds 0
+set result {done 0}
+if {[dict size $touched] > 0} {
+  set branch incremental
+  set result [route_detailed $drc_report]
+  while {[lindex $result 0] eq "access" && $rounds < 3} {
+    incr rounds
+    set branch retry
+    set pins [lindex $result 1]
+    set nets [pin_nets $pins]
+    puts "eco: retry $rounds, [llength $pins] pins without access point, [dict size $nets] nets cleared"
+    if {[dict size $nets] == 0} {
+      break
+    }
+    clear_wires $nets
+    pin_access
+    set result [route_detailed $drc_report -no_pin_access]
+  }
+} else {
+  puts "eco: nothing changed, the routes are kept"
+}
+
+# Fall back to routing every net in full, from the global-route guides, when the rounds end with an error or with
+# markers.
+if {$result ne {done 0}} {
+  puts "eco: $branch route ended with $result, every signal net is routed again"
+  set branch full
+  set cleared 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] in {SIGNAL CLOCK} && $wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco: $cleared wires cleared"
+  pin_access
+  set result [route_detailed $drc_report -no_pin_access]
+  if {[lindex $result 0] ne "done"} {
+    error "eco: full route ended with $result"
+  }
+}
+set violations [lindex $result 1]
+puts "eco: $branch route, $rounds retries, $violations violations left"
 check_antennas -report_file $build_dir/reports/6_3_antennas.rpt
 
 write_db $build_dir/6_3_eco.odb
+puts "eco: database written"
+
+# Extract the new routes only after the database is written, as in the detailed-route stage, and time both
+# corners from them.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_3_eco.spef
+read_spef -corner slow $build_dir/6_3_eco.spef
+read_spef -corner fast $build_dir/6_3_eco.spef
+report_corners "eco: after"
