@@ -15,10 +15,10 @@ set_thread_count $thread_count
 # outline
 set core_utilization 0.56
 set core_aspect 1.25
-# Until RTL freeze the outline is sized from the synthesized cell area, scan flops and ties included, with 30%
-# more for the clock tree, hold buffers and repair. The first routed run (r07) ended 8% above a plan of 20%.
-# At freeze planned_cell_area_um2 takes the area measured after routing and fixes the outline.
-set planned_cell_area_um2 ""
+# The outline is frozen with the RTL, from the standard-cell area measured after routing in run r10
+# (2,560,435 um2). The growth factor sized the outline from synthesis before the freeze and serves only when
+# the planned area is emptied.
+set planned_cell_area_um2 2560435
 set cell_area_growth 1.30
 set core_margin_um {10.08 11.34}
 
