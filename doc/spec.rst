@@ -408,8 +408,12 @@ first plan took 1,180,000 um\ :sup:`2` of cells and 473,700 um\ :sup:`2` of SRAM
 two 784.48 x 64.36 um), which gave a core of about 2.95 mm\ :sup:`2`. The first synthesis measured
 1,894,466 um\ :sup:`2` of cells with scan flops (see Sizing). The clock tree, hold buffers and repair add
 to that. A plan of 20% more left the first routed run (r07) at 59.7%, because its cells grew to
-2,483,770 um\ :sup:`2`, 8% above the plan. The outline is therefore sized with 30% more until the RTL freeze.
-This outline is not frozen, and its size follows each synthesis.
+2,483,770 um\ :sup:`2`, 8% above the plan, so the outline was then sized with 30% more.
+
+The RTL is frozen at commit e9a371e. Routing of run r10 measured 2,560,435 um\ :sup:`2` of standard cells (clock
+tree, repair and port buffers included, fill excluded), and with the SRAMs at 56% this fixes the core at
+2,081.76 x 2,600.64 um (5.41 mm\ :sup:`2`). Later RTL changes need a reason from a report, a review or a
+failing test.
 
 Regions
 ^^^^^^^

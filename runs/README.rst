@@ -100,8 +100,28 @@ completeness only. "Not run" means the run did not reach that measurement.
      - global route not run
      - not run
      - 2.61 mm\ :sup:`2` design area, 49.43% of a 2,057 x 2,570 um core
+   * - r10
+     - b12a516 (RTL e9a371e at sign-off)
+     - Detailed route and GDS, whole sign-off run, no ECO
+     - -5.034
+     - see record
+     - -0.712
+     - 0
+     - 0 router violations; DRC deck see record
+     - 2.56 mm\ :sup:`2` of standard cells, 57% of a 2,057 x 2,570 um core
+   * - r11
+     - 59ffd9b
+     - Detailed placement on the frozen outline (CI run)
+     - -0.232
+     - -1.58
+     - -0.702
+     - global route not run
+     - not run
+     - 48.27% of a 2,082 x 2,601 um core
 
 The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
 checks, r04 fenced placement (a step back, whose fences were taken out again), r05 the placement of
 the committed flow, r06 the placement with the control paths registered and slews bounded, r07 the first pass to GDS, r08
-the CI placement of the committed flow, and r09 the CI placement after the scheduler-to-builder fix.
+the CI placement of the committed flow, r09 the CI placement after the scheduler-to-builder fix, r10 the
+second pass to GDS with its whole sign-off run, and r11 the CI placement on the frozen outline (described in
+the r10 record).

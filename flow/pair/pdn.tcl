@@ -27,8 +27,13 @@ set span [expr {[[[$block findInst u_east] getBBox] xMax] / double($dbu)}]
 set sites [expr {round($span / 0.48)}]
 for {set count [expr {int(ceil($span / 120.0))}]} {$sites % $count} {incr count} {}
 set strap_pitch [expr {$sites / $count * 0.48}]
+
+# Where no such pitch divides the span (2 x 2,056.80 um plus margins is 23 x 379 sites), take the largest whole-site
+# pitch up to 120 um, and let the east margin's straps fall short of its edge.
 if {$strap_pitch < 30.0} {
-  error "pdn: no TopMetal1 pitch between 30 and 120 um divides $span um"
+  set count [expr {int(ceil($span / 120.0))}]
+  set strap_pitch [expr {$sites / $count * 0.48}]
+  puts "pdn: no TopMetal1 pitch between 30 and 120 um divides [format %.2f $span] um"
 }
 puts "pdn: TopMetal1 straps every [format %.2f $strap_pitch] um, $count across [format %.2f $span] um"
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch $strap_pitch -offset 5.0 -spacing 12.12

@@ -9,40 +9,44 @@ passes through all eight copies of a row. Registers sit behind an AXI4-Lite port
 
 ![Routed layout](doc/images/routed.png)
 
-*Routed layout of run r07 (placement of r06, flow of commit 794b541), 1,990 x 2,487 um core. SRAMs in the
-north-west column, TopMetal1 supply pins running north to south, the two lanes in the band below the column.*
+*Routed layout of run r10 (commit b12a516), 2,056.80 x 2,570.40 um core. SRAMs in the north-west column,
+TopMetal1 supply pins running north to south, the two lanes in the band below the column.*
 
-**Status: not signed off.** The design has been routed to GDS once (run r07). Routing, the grid, IR drop,
-equivalence and crossings pass sign-off there, but the clock tree misses its insertion and skew limits, which
-leaves setup -3.17 ns short at the slow corner, and hold, port buffers, SRAM input slews and 26 antenna nets
-are open. The two-copy test top has been built from views of an unrouted block only.
+**Status: not signed off. RTL frozen at commit e9a371e.** The block has been routed to GDS twice (r07, r10)
+and judged by a whole `signoff run` on r10, whose figures stand below (commit f0b8243 of the flow, the
+RTL of e9a371e). The run passes function, coverage, equivalence, crossings, the grid, IR drop, power,
+routing, LVS and gate-level simulation, and fails setup and hold, design rules on slews and loads, port
+register skew and 29 antenna nets, because the ECO stage did not take part. The two-copy test top was
+built to GDS on the r10 views. Its run passes every group but slack (setup -0.185 ns at an east-copy
+input, hold -0.112 ns at `scan_in[1]`) and the port budgets that `signoff` cannot read for a top without
+registers; its DRC and LVS were still running at this commit.
 
 ## Targets and results
 
-Figures come from the runs named in `runs/`, each row with its run and commit (r01 to r03 at commit 32407cd,
-r01 on the same RTL at 30c383a).
+Each figure names its run and commit; the runs are described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Event period, reference event, two lanes (`bench_event_cycles`) | at most 5,600 cycles | 5,260 | bench `test=workload`, commit 7eeddd9 |
-| Chain pass-through, no local result waiting (`bench_max_chain_cycles`) | at most 3 cycles | 3 | bench `test=chain`, r03 |
-| Lane count (`LANES`) | 2 or 3, nearer the planned size | 2 | r01 |
+| Event period, reference event, two lanes (`bench_event_cycles`) | at most 5,600 cycles | 5,260 | bench `test=workload`, commit e9a371e (sign-off bench of r10) |
+| Chain pass-through, no local result waiting (`bench_max_chain_cycles`) | at most 3 cycles | 3 | bench `test=chain`, commit e9a371e |
+| Lane count (`LANES`) | 2 or 3, nearer the planned size | 2 | r01, commit 30c383a |
 | Cells after synthesis, two lanes | planned 33,000 (corrected to about 100,000); sign-off allows 99,000 without buffers and ties | 103,662 (97,274 without buffers and ties) | r01 |
 | Cells after synthesis, three lanes | | 133,597 (125,799) | r01 |
-| Placed setup WNS / TNS, `func`, slow corner, 5% OCV, 0.21 ns uncertainty | within 5% of the period (-0.36 ns) | -0.063 ns / -0.21 ns (met) | r09 (CI), commit 10e75ee |
-| Placed utilization | 56% | 49.43% placed cells; the outline holds 56.0% of the planned area (30% growth) | r09 |
-| Core aspect (height / width) | 1.25 | 1.2498 | r02 |
-| Routed setup WNS, `func`, slow corner, extracted | 0 ns | -3.168 ns (missed) | r07, flow of commit 794b541 |
-| Routed hold WNS, all modes and corners | 0 ns | -0.557 ns in `shift` (missed) | r07 |
-| Utilization after routing | 56% at freeze | 59.7% of the current core (2.48 mm2 of cells) | r07 |
-| Clock insertion delay / skew, slow corner | at most 2.7 ns / 0.6 ns | 4.890 ns / 1.624 ns (missed) | r07, tree stage log |
-| Static IR drop, inside the macro | at most 2% a rail | 1.77% (TopMetal1 pins fed at their ends) | r07 |
-| Power, workload run | | 170 mW | r07 |
-| Router violations / antenna nets | 0 / 0 | 0 / 26 (missed) | r07 |
-| LVS of the GDS | clean | passed (SRAMs as the kit's black boxes) | r07 |
-| Chain slack, views against flat timing of `bonito_pair` | within 0.214 ns | 0.240 ns at slow (missed; views of an unrouted block) | own correlation script |
-| Mutants caught, all modules / control | 85% / 70% | 27 of 30 / 18 of 20 | commit 02330f4 |
-| Line and branch coverage | 90% | passed | r03 |
+| Placed setup WNS / TNS, `func`, slow corner, 5% OCV, 0.21 ns uncertainty | within 5% of the period (-0.36 ns) | -0.063 ns / -0.21 ns on the sized outline; -0.232 ns / -1.58 ns on the frozen outline | r09 (CI), commit 10e75ee; r11 (CI), commit 59ffd9b |
+| Placed utilization | 56% planned | 49.43% (r09); 48.27% on the frozen outline (r11) | r09, r11 |
+| Core aspect (height / width) | 1.25 | 1.2493 (2,081.76 x 2,600.64 um, frozen) | commit 59ffd9b |
+| Standard-cell area after routing | fixes the outline at 56% | 2,560,435 um2 (57% with the SRAMs on the r10 core) | r10 |
+| Clock insertion delay / skew, slow corner, tree stage | at most 2.7 ns / 0.6 ns | 3.373 ns / 0.542 ns (insertion missed) | r10, tree stage log |
+| Clock insertion delay / skew, slow corner, routed and extracted | at most 2.7 ns / 0.6 ns | 4.731 ns / 2.256 ns (missed) | r10, own clock check on the detailed-routed database |
+| Routed setup WNS, `func`, slow corner, extracted | 0 ns | -5.034 ns (missed) | r10 sign-off |
+| Routed hold WNS, all modes and corners | 0 ns | -0.712 ns (missed) | r10 sign-off |
+| Global-route overflow / router violations / antenna nets | 0 / 0 / 0 | 0 / 0 / 29 (missed) | r10 |
+| Static IR drop, inside the macro | at most 2% a rail | passed | r10 sign-off |
+| LVS of the GDS | clean | passed | r10 sign-off |
+| Gate-level simulation of the routed netlist | all runs pass | passed (sign-off's runs) | r10 sign-off |
+| Chain slack, views against flat timing of `bonito_pair` | within 0.214 ns | +0.191 ns at slow (r07 views) | own correlation script, commit b12a516 |
+| Mutants caught, all modules / control | 85% / 70% | passed in CI | CI of commit 59ffd9b |
+| Line and branch coverage | 90% | passed | r10 sign-off |
 
 ## What is closed and what is open
 
@@ -51,29 +55,28 @@ Closed:
   (the review table) and *Bonito-HCF integration notes* (clock pins, resets, abutment, power, views and the
   two-copy test top), all in `doc/`.
 - C reference model and event generator (`model/`), with the cases in `tests/cases/`.
-- The whole RTL at full size (`rtl/`), and the self-checking testbench (`tb/`), whose eight runs pass on the
-  RTL together with the mutant and coverage checks of `signoff`, in CI.
+- The whole RTL at full size (`rtl/`), frozen at commit e9a371e, and the self-checking testbench (`tb/`),
+  whose runs pass on the RTL together with the mutant and coverage checks of `signoff`, in CI.
 - Constraints for the `func` and `shift` modes (`constraints/`), synthesis with ORFS, and the project's own
-  floorplan, power-grid, placement, scan, clock-tree, routing, ECO and final stages (`flow/`), with the GDS
-  from `make gds`. Placement meets the -0.36 ns goal in CI (run r09, -0.063 ns), after the read-data mux and
-  the builder's count clear were taken off the scheduler's event start.
-- The two-copy test top `bonito_pair` (RTL, testbench, flow, sign-off configuration), the view scripts
-  (`make views`), flat timing and the correlation script.
+  floorplan, power-grid, placement, scan, port-buffer, clock-tree, routing, ECO and final stages (`flow/`), with
+  the GDS from `make gds`. Placement meets the -0.36 ns goal in CI (runs r09 and r11).
+- The outline, frozen from the routed area of r10 (2,081.76 x 2,600.64 um).
+- The two-copy test top `bonito_pair` (RTL, testbench, flow to GDS on routed views, sign-off configuration),
+  the view scripts (`make views`), flat timing and the correlation script.
 - The project's own checks: four-state reset simulation (`make reset-x`), scan shift through every traced
-  chain (`make scan-shift`), clock insertion and skew (`make check-clock`, which reads the tree early, see
-  below), floorplan and scan targets (`make check-floorplan`). Each was seen to fail on a bad input.
+  chain (`make scan-shift`), clock insertion and skew (`make check-clock`), floorplan and scan targets
+  (`make check-floorplan`). Each was seen to fail on a bad input.
 
 Open (each is listed with its figure in `signoff/pending`):
-- Timing after the clock tree: the tree's insertion (4.89 ns) and skew (1.62 ns) break their limits, and
-  routed setup misses by 3.17 ns at the slow corner; hold misses in both modes.
-- Port buffers on 271 ports, SRAM address slews behind hold-repair delay cells, bank read-data fan-out
-  capacitance, clock slew on 125 pins, and 26 antenna nets.
-- The ECO stage stops in the router (DRT-1010) on the routed database.
-- DRC of the GDS (the deck was still running on the r07 GDS at this commit), gate-level simulation, and a whole
-  `signoff run` of either level in one run.
-- Views from the routed block, the pair's GDS and full run, and the two-copy correlation at the slow corner.
-- RTL freeze and the outline from the area after routing: not declared, because the runs above still call
-  for changes.
+- Timing and design rules of the routed block: setup -5.03 ns at slow, hold -0.71 ns, slews and read-data
+  loads over their limits, and 29 antenna nets, all in r10 without the ECO stage. The second full global
+  route after repair detoured round the SRAM channel mouths, which the next pass must widen.
+- Clock insertion delay (3.37 ns at the tree stage, 4.73 ns routed) and routed skew (2.26 ns); two port
+  registers 0.93 ns from the mean clock arrival.
+- The ECO stage has run to the end only on the r07 database (94 minutes at four threads); in r10 it was stopped
+  before its routing to leave the machine to sign-off.
+- DRC of the r10 GDS, and the whole run of the two-copy top on the r10 views: both were still running at
+  this commit. Its LVS needs a block that has passed drc and lvs in one run.
 - The locked size limit states 66,000 planned cells against the specification's corrected 100,000 (see
   *Bonito-HCF specification*, Sizing).
 
@@ -82,6 +85,7 @@ Known weaknesses, not yet fixed:
 - Timing-driven global placement is off. It stopped in the resizer (RSZ-2008) before r06 and gave a worse WNS
   (-1.27 ns) in a trial on the r05 netlist.
 - Placement results move by up to 0.3 ns of WNS between runs at four and eight threads; the flow pins eight.
+  The detailed router of r10 ran at ten threads (`make droute THREADS=10`).
 - Five mutants survive. Four change no port in any bench run: the Lambda store's output register reload, the
   acknowledge toggle's reset by aresetn alone, the divider operand load and the builder's ty clear. The fifth,
   in the pair queue's fill rule, moves only the cycle at which records leave, for which the specification
@@ -90,14 +94,13 @@ Known weaknesses, not yet fixed:
   unknown after reset where a chain ends on a flop without reset.
 - Icarus cannot read the register block's array parameters, so the four-state check reads the RTL through
   Yosys (elaborated, not optimized), which is more pessimistic about unknowns than RTL simulation.
-- With random initial values, an RTL assertion in the scheduler fires before the reset reaches the core,
-  because the core-reset delay registers have no reset of their own.
-- `make lint` reports latch warnings from the testbench's clock-gate model.
-- The own clock check (`make check-clock`) reads the tree about 1.1 ns early, because it estimates wire
-  parasitics before it propagates the clocks. Its skew verdict fails as it should, but its insertion and SRAM
-  advance passes are not valid: the tree stage reads 4.890 ns of insertion and one SRAM 0.483 ns early.
-- `make final` and `make gds` read the ECO's database, so they stop where the ECO stops. The r07 GDS was made
-  by running the final stage and the GDS recipe on the detailed-routed database.
+- The RTL's simulation checks wait for each unit's reset. If the three core-reset delay registers start as
+  0, 1, 1, the core sees a short reset first, and a check could fire in the short run after it.
+- `make lint` reports latch warnings from the testbench's clock-gate model, and one SYNCASYNCNET warning.
+- The final database carries no extraction, so `make signoff` reads the own clock check on it from an
+  estimate; the r10 figures above come from the detailed-routed database and its extraction.
+- `make final` reads the ECO's database. In r10, as in r07, the final stage and the GDS recipe were run on the
+  detailed-routed database by hand.
 
 ## Tools
 
