@@ -80,8 +80,9 @@ Sign-off
 Both levels had a whole ``signoff run`` (all groups, both modes, three corners), the block on the final
 database and GDS of r10 and the two-copy top on views built from them. Excerpts of their console logs are in
 ``runs/r10/signoff_excerpt.txt`` and ``runs/r10/signoff_pair_excerpt.txt``, written by
-``runs/r10/make_excerpt.sh``. The DRC decks of both levels, and the pair's LVS, were still running when this
-record was written, so neither run has a verdict line.
+``runs/r10/make_excerpt.sh``. Neither run has a verdict line. The block's run was ended by the machine's
+out-of-memory killer during its DRC step, while the pair's DRC and a CI run shared the machine, and the pair's
+DRC and LVS were still running when this record was written. DRC of either level must be rerun alone.
 
 The block passes lock, design, size, bench, coverage, mutants, placement, structure, crossings, grid, equiv,
 rtl, parasitics, corners, exceptions, constrained, sdc, lvs, macros, routing, gate-level simulation, power

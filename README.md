@@ -16,7 +16,8 @@ TopMetal1 supply pins running north to south, the two lanes in the band below th
 and judged by a whole `signoff run` on r10, whose figures stand below (commit f0b8243 of the flow, the
 RTL of e9a371e). The run passes function, coverage, equivalence, crossings, the grid, IR drop, power,
 routing, LVS and gate-level simulation, and fails setup and hold, design rules on slews and loads, port
-register skew and 29 antenna nets, because the ECO stage did not take part. The two-copy test top was
+register skew and 29 antenna nets, because the ECO stage did not take part. Its DRC step has no verdict
+(the run was ended by the machine's out-of-memory killer). The two-copy test top was
 built to GDS on the r10 views. Its run passes every group but slack (setup -0.185 ns at an east-copy
 input, hold -0.112 ns at `scan_in[1]`) and the port budgets that `signoff` cannot read for a top without
 registers; its DRC and LVS were still running at this commit.
@@ -75,8 +76,9 @@ Open (each is listed with its figure in `signoff/pending`):
   registers 0.93 ns from the mean clock arrival.
 - The ECO stage has run to the end only on the r07 database (94 minutes at four threads); in r10 it was stopped
   before its routing to leave the machine to sign-off.
-- DRC of the r10 GDS, and the whole run of the two-copy top on the r10 views: both were still running at
-  this commit. Its LVS needs a block that has passed drc and lvs in one run.
+- DRC of the r10 GDS has no verdict: the out-of-memory killer ended the block's run in its DRC step, with the
+  pair's run and CI beside it. The pair's DRC and LVS were still running at this commit, and its LVS needs a
+  block that has passed drc and lvs in one run.
 - The locked size limit states 66,000 planned cells against the specification's corrected 100,000 (see
   *Bonito-HCF specification*, Sizing).
 
