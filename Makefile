@@ -238,6 +238,7 @@ signoff: gds views pair
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(BUILD_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-wells || status=1; \
 	$(MAKE) --no-print-directory correlate || status=1; \
 	exit $$status
 

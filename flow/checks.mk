@@ -118,3 +118,31 @@ check-clock: $(CLOCK_DB)
 	grep -q "^check: pass  skew" $(CHECKS_DIR)/clock/check_clock.log
 	test "$$(grep -c '^check: pass  .* clocked at most' $(CHECKS_DIR)/clock/check_clock.log)" -eq 6
 	grep -qx "check: all passed" $(CHECKS_DIR)/clock/check_clock.log
+
+# Well rules of the kit's DRC deck on a GDS with the SRAM layouts in place. The sign-off DRC keeps an SRAM's
+# wells but strips its taps, and then reads the gaps between the wells as NW.b1 markers. This check runs the same
+# rules on the streamed GDS. To see it fail, give it sign-off's own copy (WELLS_GDS set to
+# build/signoff/bonito_hcf/drc/checked.gds), in which the SRAMs have lost their taps.
+WELLS_GDS ?= $(BUILD_DIR)/6_final.gds
+WELLS_TOP ?= bonito_hcf
+WELLS_DIR := $(CHECKS_DIR)/wells_$(WELLS_TOP)
+KIT_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc
+
+.PHONY: check-wells
+check-wells:
+	mkdir -p $(WELLS_DIR)
+	test -s $(WELLS_GDS)
+	rm -f $(WELLS_DIR)/wells.lyrdb
+	klayout -b -r $(KIT_DRC) -rd input=$(abspath $(WELLS_GDS)) -rd report=$(abspath $(WELLS_DIR))/wells.lyrdb \
+		-rd topcell=$(WELLS_TOP) -rd top_cell=$(WELLS_TOP) -rd thr=1 -rd threads=1 -rd run_mode=deep -rd log=/dev/null \
+		-rd no_feol=true -rd no_beol=true -rd no_offgrid=true -rd no_angle=true -rd no_pin=true -rd no_forbidden=true \
+		-rd "tables=nwell nbulay" > $(WELLS_DIR)/wells.log 2>&1
+	grep -q "DRC run for tables 'nwell nbulay' completed" $(WELLS_DIR)/wells.log
+	grep -q "</report-database>" $(WELLS_DIR)/wells.lyrdb
+	@markers=$$(grep -c "<item>" $(WELLS_DIR)/wells.lyrdb); \
+	grep -o "<category>'[^<]*'</category>" $(WELLS_DIR)/wells.lyrdb | sort | uniq -c | sed 's/^/wells: /'; \
+	if [ "$$markers" -eq 0 ]; then \
+		echo "check: pass  no well-rule marker in $(WELLS_GDS)"; \
+	else \
+		echo "check: FAIL  $$markers well-rule markers in $(WELLS_GDS), see $(WELLS_DIR)/wells.lyrdb"; exit 1; \
+	fi
