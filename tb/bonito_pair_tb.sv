@@ -5,8 +5,12 @@ module bonito_pair_tb;
   // register map
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CTRL = 8'h04;
+  localparam logic [7:0] REG_STATUS = 8'h08;
   localparam logic [7:0] REG_SECTOR = 8'h0C;
-  localparam logic [7:0] REG_EVENTS = 8'h40;
+  localparam int CONFIG_FIRST = 3;
+  localparam int CONFIG_LAST = 13;
+  localparam int COUNTER_FIRST = 16;
+  localparam int COUNTER_LAST = 21;
   localparam logic [31:0] ID_VALUE = 32'h4243_0001;
   localparam logic [1:0] RESP_OKAY = 2'b00;
 
@@ -19,10 +23,14 @@ module bonito_pair_tb;
   localparam int LINK_CREDITS = 8;
   localparam int PAIR_LATENCY = 6;
 
+  // STATUS probes during traffic
+  localparam int PROBE_INTERVAL = 300;
+  localparam int PROBE_SETTLE = 20;
+
   // case storage, one slot a copy
   localparam int SLOT_LINES = 8192;
   localparam int SLOT_EVENTS = 2048;
-  localparam int REQUEST_LIMIT = 64;
+  localparam int REQUEST_LIMIT = 512;
   localparam int CORE_RESET_CYCLES = 8;
 
   logic clk;
@@ -192,6 +200,27 @@ module bonito_pair_tb;
   int request_done [0:1];
   int access_state [0:1];
   int access_wait [0:1];
+  int access_issue [0:2*REQUEST_LIMIT-1];
+  int access_answer [0:2*REQUEST_LIMIT-1];
+
+  // register model of each copy, indexed by word address
+  logic [31:0] shadow_value [0:1][CONFIG_FIRST:CONFIG_LAST];
+  longint counter_value [0:1][COUNTER_FIRST:COUNTER_LAST];
+  longint counter_total [0:1][COUNTER_FIRST:COUNTER_LAST];
+
+  // event times seen at the ports
+  int close_cycle [0:2*SLOT_EVENTS-1];
+  int end_cycle [0:2*SLOT_EVENTS-1];
+  int closed_total [0:1];
+
+  // STATUS probes
+  bit probe_enable;
+  int probe_margin;
+  int probe_index [$];
+  int probe_copy [$];
+  int probes_busy;
+  int probes_both;
+  int probes_idle;
 
   // ---------------------------------------------------------------------------------------------
   // reporting
@@ -265,6 +294,7 @@ module bonito_pair_tb;
     int events;
     int lambdas;
     int xis;
+    int stored;
     logic [111:0] record;
     string path;
     base = copy * SLOT_LINES;
@@ -348,6 +378,39 @@ module bonito_pair_tb;
     lambda_total[copy] = lambdas;
     xi_total[copy] = xis;
 
+    // add up the counters expected at the end of the case
+    for (int word = COUNTER_FIRST; word <= COUNTER_LAST; word++) begin
+      counter_total[copy][word] = 0;
+    end
+    counter_total[copy][COUNTER_FIRST] = event_total[copy];
+    for (int line = 1; line <= expect_total[copy]; line++) begin
+      record = expect_mem[base + line];
+      if (record[111:110] == 2'd2) begin
+        counter_total[copy][COUNTER_FIRST + 3] += record[31:17];
+        counter_total[copy][COUNTER_FIRST + 4] += record[71:65];
+        counter_total[copy][COUNTER_FIRST + 5] += record[64:50];
+      end
+    end
+
+    // Count other tracks and overflow from the track stream, because the end record saturates both.
+    stored = 0;
+    for (int line = 1; line <= track_total[copy]; line++) begin
+      case (track_mem[base + line][129:128])
+        2'd0, 2'd1: begin
+          if (stored < 256) begin
+            stored++;
+          end else begin
+            counter_total[copy][COUNTER_FIRST + 2]++;
+          end
+        end
+        2'd2: counter_total[copy][COUNTER_FIRST + 1]++;
+        default: ;
+      endcase
+      if (track_mem[base + line][130]) begin
+        stored = 0;
+      end
+    end
+
     // only configurations that apply from the first event
     for (int line = 1; line <= config_total[copy]; line++) begin
       if (config_mem[base + line] === '1) begin
@@ -400,6 +463,7 @@ module bonito_pair_tb;
             current));
         end
         expected = expect_mem[end_line[copy * SLOT_EVENTS + current]];
+        end_cycle[copy * SLOT_EVENTS + current] = cycle;
         end_head[copy]++;
       end
       default: begin
@@ -425,6 +489,10 @@ module bonito_pair_tb;
     for (int copy = 0; copy < 2; copy++) begin
       if (trk_in_valid[copy] && trk_in_ready[copy]) begin
         feed_line[copy]++;
+        if (trk_in_last[copy]) begin
+          close_cycle[copy * SLOT_EVENTS + closed_total[copy]] = cycle;
+          closed_total[copy]++;
+        end
       end
       if (!trk_in_valid[copy] || trk_in_ready[copy]) begin
         if (feed_enable && feed_line[copy] <= track_total[copy] && $urandom_range(99, 0) >= feed_gap_percent) begin
@@ -554,6 +622,7 @@ module bonito_pair_tb;
         0: begin
           if (aresetn && request_done[copy] < request_count[copy]) begin
             access_wait[copy] = 0;
+            access_issue[index] = cycle;
             if (request_write[index]) begin
               axi_awvalid[copy] <= 1'b1;
               axi_awaddr[copy] <= request_address[index];
@@ -583,11 +652,13 @@ module bonito_pair_tb;
         default: begin
           if (request_write[index] && axi_bvalid[copy] && axi_bready[copy]) begin
             response_code[index] = axi_bresp[copy];
+            access_answer[index] = cycle;
             request_done[copy]++;
             access_state[copy] = 0;
           end else if (!request_write[index] && axi_rvalid[copy] && axi_rready[copy]) begin
             response_code[index] = axi_rresp[copy];
             response_data[index] = axi_rdata[copy];
+            access_answer[index] = cycle;
             request_done[copy]++;
             access_state[copy] = 0;
           end
@@ -626,16 +697,16 @@ module bonito_pair_tb;
     logic [31:0] data;
     base = copy * SLOT_LINES;
     void'(queue_access(copy, 1'b0, REG_ID, 32'h0));
-    void'(queue_access(copy, 1'b1, REG_SECTOR, 32'(copy_sector[copy])));
+    write_register(copy, REG_SECTOR, 32'(copy_sector[copy]));
     for (int line = 1; line <= config_total[copy]; line++) begin
       address = config_mem[base + line][39:32];
       data = config_mem[base + line][31:0];
       if ({address[7:2], 2'b00} == REG_SECTOR) begin
         data = 32'(copy_sector[copy]);
       end
-      void'(queue_access(copy, 1'b1, address, data));
+      write_register(copy, address, data);
     end
-    void'(queue_access(copy, 1'b1, REG_CTRL, 32'h1));
+    write_register(copy, REG_CTRL, 32'h1);
   endtask
 
   task automatic check_responses(input string what);
@@ -652,6 +723,206 @@ module bonito_pair_tb;
         end
       end
     end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // register model
+
+  function automatic logic [31:0] config_reset(input int word);
+    case (word)
+      3: return 32'h0;
+      4: return 32'h0400;
+      5: return 32'h0028;
+      6: return 32'h1000;
+      7: return 32'd1200000;
+      8: return 32'd1290000;
+      9: return 32'h0400;
+      10: return 32'h0008;
+      11: return 32'h1000;
+      12: return 32'd1700000;
+      default: return 32'd1795000;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] config_mask(input int word);
+    if (word == 3) begin
+      return 32'h0000_000F;
+    end
+    if (word == 7 || word == 8 || word == 12 || word == 13) begin
+      return 32'hFFFF_FFFF;
+    end
+    return 32'h0000_FFFF;
+  endfunction
+
+  function automatic void model_write(input int copy, input logic [7:0] address, input logic [31:0] data);
+    int word;
+    word = int'(address[7:2]);
+    if (word >= CONFIG_FIRST && word <= CONFIG_LAST) begin
+      shadow_value[copy][word] = data & config_mask(word);
+    end else if (word >= COUNTER_FIRST && word <= COUNTER_LAST) begin
+      counter_value[copy][word] = 0;
+    end
+  endfunction
+
+  function automatic void write_register(input int copy, input logic [7:0] address, input logic [31:0] data);
+    void'(queue_access(copy, 1'b1, address, data));
+    model_write(copy, address, data);
+  endfunction
+
+  function automatic logic [31:0] model_read(input int copy, input logic [7:0] address, input logic [31:0] status);
+    int word;
+    word = int'(address[7:2]);
+    if (word == 0) begin
+      return ID_VALUE;
+    end
+    if (word == 2) begin
+      return status;
+    end
+    if (word >= CONFIG_FIRST && word <= CONFIG_LAST) begin
+      return shadow_value[copy][word];
+    end
+    if (word >= COUNTER_FIRST && word <= COUNTER_LAST) begin
+      return counter_value[copy][word][31:0];
+    end
+    return 32'h0;
+  endfunction
+
+  // Read the whole map of both copies, a few unmapped words included, and compare it with the model. The
+  // low two address bits are ignored, so 0x5B reads the unmapped word 0x58.
+  task automatic check_registers(input string what, input logic [31:0] status);
+    int first [0:1];
+    int index;
+    logic [31:0] expected;
+    logic [7:0] extra [0:3];
+    extra[0] = 8'h80;
+    extra[1] = 8'hA4;
+    extra[2] = 8'hFC;
+    extra[3] = 8'h5B;
+    for (int copy = 0; copy < 2; copy++) begin
+      first[copy] = request_count[copy];
+      for (int word = 0; word <= COUNTER_LAST + 2; word++) begin
+        void'(queue_access(copy, 1'b0, 8'(4 * word), 32'h0));
+      end
+      for (int number = 0; number < 4; number++) begin
+        void'(queue_access(copy, 1'b0, extra[number], 32'h0));
+      end
+    end
+    wait_accesses();
+    check_responses(what);
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int number = first[copy]; number < request_count[copy]; number++) begin
+        index = copy * REQUEST_LIMIT + number;
+        expected = model_read(copy, request_address[index], status);
+        if (response_data[index] !== expected) begin
+          fail($sformatf("%s copy, %s: register 0x%02h reads 0x%08h, expected 0x%08h", copy_name[copy], what,
+            request_address[index], response_data[index], expected));
+        end
+      end
+    end
+    progress($sformatf("%s: register map of both copies checked", what));
+  endtask
+
+  // rewrite the shadows and try the read-only and unmapped words
+  task automatic rewrite_registers();
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int word = CONFIG_FIRST; word <= CONFIG_LAST; word++) begin
+        write_register(copy, 8'(4 * word), $urandom);
+      end
+      write_register(copy, REG_ID, $urandom);
+      write_register(copy, REG_STATUS, $urandom);
+      write_register(copy, 8'h38, $urandom);
+      write_register(copy, 8'h80, $urandom);
+    end
+    wait_accesses();
+    check_responses("register writes");
+  endtask
+
+  // clear every counter with any value
+  task automatic clear_counters();
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int word = COUNTER_FIRST; word <= COUNTER_LAST; word++) begin
+        write_register(copy, 8'(4 * word), $urandom);
+      end
+    end
+    wait_accesses();
+    check_responses("counter clears");
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // STATUS probes
+
+  always @(posedge clk) begin
+    if (probe_enable && cycle % PROBE_INTERVAL == 0) begin
+      for (int copy = 0; copy < 2; copy++) begin
+        if (request_done[copy] == request_count[copy] && request_count[copy] < REQUEST_LIMIT - 64) begin
+          probe_index.push_back(queue_access(copy, 1'b0, REG_STATUS, 32'h0));
+          probe_copy.push_back(copy);
+        end
+      end
+    end
+  end
+
+  // Judge each probe against the events around it. The finder is surely busy when an event closed well before
+  // the read and its end record left long after it, and surely idle when every closed event had ended before.
+  task automatic check_probes();
+    int index;
+    int copy;
+    int issue;
+    int answer;
+    int running;
+    int base;
+    bit idle;
+    logic [31:0] value;
+    while (probe_index.size() > 0) begin
+      index = probe_index.pop_front();
+      copy = probe_copy.pop_front();
+      base = copy * SLOT_EVENTS;
+      value = response_data[index];
+      issue = access_issue[index];
+      answer = access_answer[index];
+      if (value[31:4] != 28'h0) begin
+        fail($sformatf("%s copy: STATUS 0x%08h has unused bits set", copy_name[copy], value));
+      end
+      if (value[0] && end_cycle[base] != 0 && end_cycle[base] < issue) begin
+        fail($sformatf("%s copy: STATUS 0x%08h at cycle %0d shows a commit pending after the first event ended",
+          copy_name[copy], value, answer));
+      end
+      running = -1;
+      idle = 1'b1;
+      for (int event_number = 0; event_number < closed_total[copy]; event_number++) begin
+        if (close_cycle[base + event_number] <= answer &&
+            (end_cycle[base + event_number] == 0 || end_cycle[base + event_number] >= issue)) begin
+          idle = 1'b0;
+        end
+        if (running < 0 && close_cycle[base + event_number] + PROBE_SETTLE <= issue &&
+            end_cycle[base + event_number] > answer + probe_margin) begin
+          running = event_number;
+        end
+      end
+      if (running >= 0) begin
+        probes_busy++;
+        if (!value[1] || !(value[2] || value[3])) begin
+          fail($sformatf("%s copy: STATUS 0x%08h at cycle %0d while event %0d ran, busy and a bank expected",
+            copy_name[copy], value, answer, running));
+        end
+        if (running + 1 < closed_total[copy] && close_cycle[base + running + 1] + PROBE_SETTLE <= issue) begin
+          probes_both++;
+          if (!value[2] || !value[3]) begin
+            fail($sformatf("%s copy: STATUS 0x%08h at cycle %0d while event %0d ran and event %0d waited",
+              copy_name[copy], value, answer, running, running + 1));
+          end
+        end
+      end
+      if (idle) begin
+        probes_idle++;
+        if (value[1]) begin
+          fail($sformatf("%s copy: STATUS 0x%08h at cycle %0d shows the finder busy with every event ended",
+            copy_name[copy], value, answer));
+        end
+      end
+    end
+    progress($sformatf("STATUS probes: %0d while busy, %0d of them with both banks loaded, %0d while idle",
+      probes_busy, probes_both, probes_idle));
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -691,7 +962,6 @@ module bonito_pair_tb;
   endtask
 
   initial begin
-    int events_index [0:1];
     run_name = "workload";
     void'($value$plusargs("test=%s", run_name));
     errors = 0;
@@ -724,7 +994,23 @@ module bonito_pair_tb;
       request_done[copy] = 0;
       access_state[copy] = 0;
       access_wait[copy] = 0;
+      closed_total[copy] = 0;
+      for (int word = CONFIG_FIRST; word <= CONFIG_LAST; word++) begin
+        shadow_value[copy][word] = config_reset(word);
+      end
+      for (int word = COUNTER_FIRST; word <= COUNTER_LAST; word++) begin
+        counter_value[copy][word] = 0;
+      end
     end
+    for (int number = 0; number < 2 * SLOT_EVENTS; number++) begin
+      close_cycle[number] = 0;
+      end_cycle[number] = 0;
+    end
+    probe_enable = 1'b0;
+    probe_margin = 400;
+    probes_busy = 0;
+    probes_both = 0;
+    probes_idle = 0;
 
     // inputs at rest, both resets asserted
     rst_n = 1'b0;
@@ -767,6 +1053,14 @@ module bonito_pair_tb;
         credit_hold_period = 1500;
         credit_hold_length = 600;
         feed_gap_percent = 20;
+        probe_margin = 1200;
+      end
+      "swap": begin
+        load_case(WEST, "directed");
+        load_case(EAST, "dense");
+        chain_rate_percent = 25;
+        credit_delay_max = 8;
+        feed_gap_percent = 10;
       end
       default: fatal($sformatf("unknown test %s", run_name));
     endcase
@@ -780,36 +1074,51 @@ module bonito_pair_tb;
     links_live = 1'b1;
     progress("out of reset");
 
-    // configure both copies
+    // check the reset values, then configure both copies
+    check_registers("after reset", 32'h0);
     configure(WEST);
     configure(EAST);
     wait_accesses();
     check_responses("configuration");
     progress("both copies configured");
+    check_registers("configured, commit pending", 32'h1);
 
-    // run both cases with chain traffic from the west
+    // run both cases with chain traffic from the west, probing STATUS
     chain_budget = 300;
     feed_enable = 1'b1;
+    probe_enable = 1'b1;
     wait_traffic(watchdog_limit);
+    probe_enable = 1'b0;
+    wait_accesses();
     progress($sformatf("west %0d events, east %0d events and %0d chain records arrived, %0d records in all",
       end_head[WEST], end_head[EAST], chain_passed, east_records));
+    check_probes();
+    if (probes_busy == 0) begin
+      fail("no STATUS probe fell inside a running event");
+    end
 
     // pass-through of the idle pair
     time_idle_chain(8);
     progress($sformatf("%0d chain records through the idle pair took %0d cycles each", chain_timed, PAIR_LATENCY));
 
-    // event counters of both copies
+    // check the counters of the idle copies, then clear them
     for (int copy = 0; copy < 2; copy++) begin
-      events_index[copy] = queue_access(copy, 1'b0, REG_EVENTS, 32'h0);
-    end
-    wait_accesses();
-    check_responses("event counters");
-    for (int copy = 0; copy < 2; copy++) begin
-      if (response_data[events_index[copy]] !== 32'(event_total[copy])) begin
-        fail($sformatf("%s copy: EVENTS reads %0d, expected %0d", copy_name[copy], response_data[events_index[copy]],
-          event_total[copy]));
+      for (int word = COUNTER_FIRST; word <= COUNTER_LAST; word++) begin
+        counter_value[copy][word] = counter_total[copy][word];
       end
     end
+    check_registers("after traffic", 32'h0);
+    rewrite_registers();
+    check_registers("shadows rewritten, counters kept", 32'h0);
+    clear_counters();
+    check_registers("counters cleared", 32'h0);
+
+    // commit with no event to take it, so it stays pending
+    for (int copy = 0; copy < 2; copy++) begin
+      write_register(copy, REG_CTRL, 32'h1);
+    end
+    wait_accesses();
+    check_registers("commit with the block idle", 32'h1);
 
     // nothing more may arrive
     repeat (100) @(posedge clk);
