@@ -95,22 +95,23 @@ are named after their plusargs (``test=dense`` is the run ``+test=dense`` of ``b
      - Derates on two macros' clock trees can use most of the 0.214 ns correlation limit.
      - Minor
      - Chain port registers on a short clock branch, and views and flat timing treat clock derates alike.
-     - Correlation script of the two-copy top: 0.240 ns at slow on views of an unrouted block (open)
+     - Correlation script of the two-copy top on the routed views of run r10: at most 0.043 ns at any
+       corner (passed)
    * - R15
      - A TopMetal2-only test-top grid cannot power the top's own cells.
      - Minor
      - Rails and Metal5 and TopMetal1 straps outside the macros.
-     - Grid check of the two-copy top (passed on views of an unrouted block); its drop is not run yet
+     - Grid and static drop of the two-copy top on the routed views of run r10 (passed)
    * - R16
      - The area estimate left out the scan flops.
      - Minor
      - The estimate includes them.
-     - Not built yet: outline fixed at RTL freeze from the routed area
+     - Outline frozen from the routed area of run r10 (*Bonito-HCF specification*, Sizing)
    * - R17
      - The SRAM inputs need up to 1.05 ns of hold at the slow corner.
      - Minor
      - SRAM clock pins early (now at most 0.3 ns, see S4) and delay cells on the SRAM inputs.
-     - Sign-off hold at three corners, run r07: misses of -0.363 ns in ``func`` (open)
+     - Sign-off hold at three corners, run r10 without the ECO stage: -0.712 ns at SRAM data inputs (open)
    * - R18
      - A core-wide Metal5 pitch can miss the 64x64's 18.9 um array supply band.
      - Minor
@@ -155,8 +156,8 @@ are named after their plusargs (``test=dense`` is the run ``+test=dense`` of ``b
      - Serious
      - The advance is at most 0.3 ns, and delay cells in reserved channel area meet the remaining SRAM
        input hold.
-     - Tree stage of run r07: one SRAM 0.483 ns ahead of its channel registers, against 0.3 ns (open); the own
-       clock check read 0.250 ns because it reads the tree early
+     - Tree stage of run r10: every SRAM between 0.140 and 0.228 ns ahead of its channel registers
+       (passed at the tree stage; the routed tree of r10 misses skew, see *Bonito-HCF run records*)
    * - S5
      - The core reset asserts mid-``aclk``-cycle. A ready output driven from an ``aclk`` register falls only
        after the next ``aclk`` edge, so a write is accepted while the core is in reset.

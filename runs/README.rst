@@ -80,7 +80,7 @@ completeness only. "Not run" means the run did not reach that measurement.
      - -57.0
      - -0.557
      - 0
-     - 0 router violations; DRC deck see record
+     - 0 router violations; kit's deck clean but for NW.b1 markers inside the SRAMs (see record)
      - 2.48 mm\ :sup:`2` cells, 59.7% of a 1,990 x 2,487 um core
    * - r08
      - 03b3bf7
@@ -107,7 +107,7 @@ completeness only. "Not run" means the run did not reach that measurement.
      - see record
      - -0.712
      - 0
-     - 0 router violations; DRC deck see record
+     - 0 router violations; kit's deck clean but for NW.b1 markers inside the SRAMs (see record)
      - 2.56 mm\ :sup:`2` of standard cells, 57% of a 2,057 x 2,570 um core
    * - r11
      - 59ffd9b
@@ -118,10 +118,19 @@ completeness only. "Not run" means the run did not reach that measurement.
      - global route not run
      - not run
      - 48.27% of a 2,082 x 2,601 um core
+   * - r12
+     - 33695fe with taller SRAM channels, not committed
+     - Global route, stopped in the repair (GRT-0229)
+     - -2.606 on the first global routes
+     - -575.7
+     - -0.596
+     - 0 after 21 extra iterations
+     - not run
+     - 32.8% global-route usage, 12.01 m of wire (r10: 28.0%, 10.26 m)
 
 The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
 checks, r04 fenced placement (a step back, whose fences were taken out again), r05 the placement of
 the committed flow, r06 the placement with the control paths registered and slews bounded, r07 the first pass to GDS, r08
 the CI placement of the committed flow, r09 the CI placement after the scheduler-to-builder fix, r10 the
-second pass to GDS with its whole sign-off run, and r11 the CI placement on the frozen outline (described in
-the r10 record).
+second pass to GDS with its whole sign-off runs, r11 the CI placement on the frozen outline (described in
+the r10 record), and r12 the trial of taller SRAM channels, which was not adopted.

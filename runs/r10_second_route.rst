@@ -77,20 +77,81 @@ of its detailed route, so that the sign-off runs had the machine.
 Sign-off
 --------
 
-Both levels had a whole ``signoff run`` (all groups, both modes, three corners), the block on the final
-database and GDS of r10 and the two-copy top on views built from them. Excerpts of their console logs are in
+The first whole ``signoff run`` of each level (all groups, both modes, three corners) had no verdict line.
+The machine's out-of-memory killer ended the block's run in its DRC step while the pair's DRC and a CI run
+shared the machine. Both runs were repeated in the next session, one after the other, with the configuration
+of commit 33695fe (the drc and record rows taken off the pending list) and the same databases, GDS and views. Excerpts of their console logs are in
 ``runs/r10/signoff_excerpt.txt`` and ``runs/r10/signoff_pair_excerpt.txt``, written by
-``runs/r10/make_excerpt.sh``. Neither run has a verdict line. The block's run was ended by the machine's
-out-of-memory killer during its DRC step, while the pair's DRC and a CI run shared the machine, and the pair's
-DRC and LVS were still running when this record was written. DRC of either level must be rerun alone.
+``runs/r10/make_excerpt.sh``, and the block's figures are in ``runs/signoff.csv`` (written by
+``signoff run --record``).
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 5314 s
+           fail rule/NW.b1: 1040 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+   SIGNOFF FAIL bonito_hcf (not signed off): 24 passed; failed: drc; open: antenna, slack, clocks, electrical
 
 The block passes lock, design, size, bench, coverage, mutants, placement, structure, crossings, grid, equiv,
 rtl, parasitics, corners, exceptions, constrained, sdc, lvs, macros, routing, gate-level simulation, power
 and IR drop. It fails slack (setup -5.034 ns at slow, hold -0.712 ns), electrical (slews on up to 100 pins,
 read-data registers driving 727.9 fF against 300 fF), clocks (2 of 507 port registers 0.934 ns from the mean)
-and antenna (29 nets): what the ECO stage, left out of this pass, is there to repair. The top passes every
-group but slack (setup -0.185 ns at ``u_east/trk_in_valid``, hold -0.112 ns at ``scan_in[1]``) and sdc, whose
-port budgets ``signoff`` reads as written for a top without registers.
+and antenna (29 nets): what the ECO stage, left out of this pass, is there to repair.
+
+DRC ran the kit's main rules and its six extra rule sets in about 88 minutes, and found nothing but NW.b1.
+Every NW.b1 marker lies inside one of the six SRAM outlines or on its edge. The check's copy of the GDS keeps
+the SRAMs' wells and upper metal but none of their diffusion or contacts, so the wells lose their taps and the
+deck reads the narrow gaps between them as wells on different nets. The kit's deck, with the same well rules,
+finds no marker on either SRAM layout alone (3 and 7 seconds) nor on the streamed GDS of r10 with the layouts
+in place (481 seconds). That run is now the project's check ``make check-wells``. On the check's own copy it
+reports the 2,072 markers (counted before tiles are merged) and fails.
+
+The pair's run did not finish. With the kit's extra rule sets, its DRC runs on the flat GDS of the two copies
+and the top, and each set took about five times as long as on the block (over 75 minutes where the block's
+took 13 to 17). At -j 8 the out-of-memory killer ended two of its deck processes (11 and 14 GB), and at -j 4
+one more (extra set 0, at 19.8 GB), so both runs were stopped in their DRC step. Every other group of the
+second attempt has a result, and LVS and mutants come from the first.
+
+.. code-block:: text
+
+   OPEN  slack        21 of 24 items passed, 50 s
+   OPEN  sdc          17 of 21 items passed, 102 s
+   OPEN  lvs          10 of 11 items passed, 332 s
+           error inside/bonito_hcf: nothing shows that this macro is clean
+   FAIL  mutants      1 of 2 items passed, 682 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught
+
+The top passes every other group. Its slack misses come from the block's own input paths
+(``u_east/trk_in_valid`` has 0.522 ns of setup in the slow view) and from ``scan_in[1]``. The sdc items are a
+``tool:`` row, tried again with this version of ``signoff``. LVS needs a block whose DRC and LVS passed in one
+run. The pair's bench was then extended (commit aa9b1d4) to read both copies' registers and status and to
+swap the cases between the copies. ``signoff run --only bench,mutants`` caught 26 of 30 mutants in the
+default draw and 27 of 30 with ``--seed 7``.
+
+Correlation on the r10 views
+----------------------------
+
+``make correlate`` timed the chain path of the two-copy top from the views and flat, at each corner:
+
+.. code-block:: text
+
+   check: pass chain setup slow: model 3.645 ns, flat 3.644 ns, difference +0.002 ns, limit 0.214 ns
+   check: pass chain hold slow: model 0.824 ns, flat 0.867 ns, difference -0.043 ns, limit 0.214 ns
+   check: pass chain setup typical: model 4.912 ns, flat 4.914 ns, difference -0.002 ns, limit 0.214 ns
+   check: pass chain hold typical: model 0.472 ns, flat 0.500 ns, difference -0.027 ns, limit 0.214 ns
+   check: pass chain setup fast: model 5.594 ns, flat 5.597 ns, difference -0.003 ns, limit 0.214 ns
+   check: pass chain hold fast: model 0.272 ns, flat 0.288 ns, difference -0.017 ns, limit 0.214 ns
+   correlate: PASS
+
+ECO stage, second side run
+--------------------------
+
+The ECO stage was started again on a copy of the routed database at six threads, beside the pair's sign-off
+run. It repeated the first side run's figures up to its detailed route (631 new or resized cells, 57 diodes,
+3,307 nets to route again, hold 0 and setup -1.719 ns on the old extraction), and both times the
+out-of-memory killer ended it in the detailed route, to which it had been made the first victim. The pair's
+DRC alone took over 40 GB. The ECO stage therefore still has no result on r10. Its timing also reads part of
+the extraction without the split clock-gate copies, whose names hold a slash (the reader warns
+``pin ... u_cell_split_91:21 not found``).
 
 What the next pass must change
 ------------------------------

@@ -13,14 +13,19 @@ passes through all eight copies of a row. Registers sit behind an AXI4-Lite port
 TopMetal1 supply pins running north to south, the two lanes in the band below the column.*
 
 **Status: not signed off. RTL frozen at commit e9a371e.** The block has been routed to GDS twice (r07, r10)
-and judged by a whole `signoff run` on r10, whose figures stand below (commit f0b8243 of the flow, the
-RTL of e9a371e). The run passes function, coverage, equivalence, crossings, the grid, IR drop, power,
-routing, LVS and gate-level simulation, and fails setup and hold, design rules on slews and loads, port
-register skew and 29 antenna nets, because the ECO stage did not take part. Its DRC step has no verdict
-(the run was ended by the machine's out-of-memory killer). The two-copy test top was
-built to GDS on the r10 views. Its run passes every group but slack (setup -0.185 ns at an east-copy
-input, hold -0.112 ns at `scan_in[1]`) and the port budgets that `signoff` cannot read for a top without
-registers; its DRC and LVS were still running at this commit.
+and judged by a whole `signoff run` on r10 (flow of commit b12a516, RTL of e9a371e, sign-off configuration
+of commit 33695fe), which ended in SIGNOFF FAIL. It passes function, coverage, mutants, equivalence, crossings, the
+grid, IR drop, power, routing, LVS and gate-level simulation. It fails setup and hold, design rules on slews
+and loads, port register skew and 29 antenna nets, because the ECO stage did not take part. DRC passes its
+main and extra rule sets and fails only on NW.b1 markers inside the kit's SRAMs, which the check strips of
+their taps, so that item is a `tool:` row and the project's own well-rule check stands in.
+
+The two-copy test top was built to GDS on the r10 views. Its whole run has no verdict. The kit's extra DRC rule sets on its flat GDS need more memory than the machine has,
+and the out-of-memory killer ended a deck process in both attempts. Every other group has a result. All pass
+but slack (setup -0.185 ns at an east-copy input, hold -0.112 ns at `scan_in[1]`), the port budgets that
+`signoff` cannot read for a top without registers (a `tool:` row), LVS, which cannot take the block as clean
+while its DRC fails, and mutants (22 of 30 with the bench of that run, 26 of 30 with the current bench in a
+partial run).
 
 ## Targets and results
 
@@ -44,8 +49,10 @@ Each figure names its run and commit; the runs are described in `runs/`.
 | Global-route overflow / router violations / antenna nets | 0 / 0 / 0 | 0 / 0 / 29 (missed) | r10 |
 | Static IR drop, inside the macro | at most 2% a rail | passed | r10 sign-off |
 | LVS of the GDS | clean | passed | r10 sign-off |
+| DRC of the GDS, the kit's main and extra rules | clean | 1,040 NW.b1 markers, all inside the SRAM outlines (tool row); others clean | r10 sign-off |
+| Well rules of the kit's deck on the streamed GDS with the SRAM layouts | no marker | none | own check `make check-wells`, commit 379c2d4, on r10 |
 | Gate-level simulation of the routed netlist | all runs pass | passed (sign-off's runs) | r10 sign-off |
-| Chain slack, views against flat timing of `bonito_pair` | within 0.214 ns | +0.191 ns at slow (r07 views) | own correlation script, commit b12a516 |
+| Chain slack, views against flat timing of `bonito_pair` | within 0.214 ns | +0.002 ns setup and -0.043 ns hold at slow, at most 0.027 ns at typical and fast | own correlation script on the r10 views, commit 33695fe |
 | Mutants caught, all modules / control | 85% / 70% | passed in CI | CI of commit 59ffd9b |
 | Line and branch coverage | 90% | passed | r10 sign-off |
 
@@ -66,19 +73,23 @@ Closed:
   the view scripts (`make views`), flat timing and the correlation script.
 - The project's own checks: four-state reset simulation (`make reset-x`), scan shift through every traced
   chain (`make scan-shift`), clock insertion and skew (`make check-clock`), floorplan and scan targets
-  (`make check-floorplan`). Each was seen to fail on a bad input.
+  (`make check-floorplan`), and the kit's well rules on the streamed GDS (`make check-wells`), which stands
+  in for the sign-off DRC's markers inside the SRAMs. Each was seen to fail on a bad input.
 
 Open (each is listed with its figure in `signoff/pending`):
 - Timing and design rules of the routed block: setup -5.03 ns at slow, hold -0.71 ns, slews and read-data
   loads over their limits, and 29 antenna nets, all in r10 without the ECO stage. The second full global
-  route after repair detoured round the SRAM channel mouths, which the next pass must widen.
+  route after repair detoured round the SRAM channel mouths. Taller channels (r12) moved the lanes away from
+  the SRAMs and made timing and wire length worse, so the next pass must relieve the mouths in place.
 - Clock insertion delay (3.37 ns at the tree stage, 4.73 ns routed) and routed skew (2.26 ns); two port
   registers 0.93 ns from the mean clock arrival.
-- The ECO stage has run to the end only on the r07 database (94 minutes at four threads); in r10 it was stopped
-  before its routing to leave the machine to sign-off.
-- DRC of the r10 GDS has no verdict: the out-of-memory killer ended the block's run in its DRC step, with the
-  pair's run and CI beside it. The pair's DRC and LVS were still running at this commit, and its LVS needs a
-  block that has passed drc and lvs in one run.
+- The ECO stage has run to the end only on the r07 database (94 minutes at four threads). On r10 it reached
+  its detailed route three times (hold 0 and setup -1.72 ns on the old extraction, 631 cells and 57 diodes) and
+  was stopped each time to leave memory to the sign-off runs.
+- DRC of the block reads NW.b1 markers inside the kit's SRAMs, which the check strips of their taps (a `tool:`
+  row). Because of that failure, the pair's LVS cannot take the block as clean.
+- The pair's whole run has no verdict, because its DRC with the kit's extra rule sets needs more memory and
+  time than a session on this machine gives (about five times the block's time for each set).
 - The locked size limit states 66,000 planned cells against the specification's corrected 100,000 (see
   *Bonito-HCF specification*, Sizing).
 
@@ -88,7 +99,11 @@ Known weaknesses, not yet fixed:
   (-1.27 ns) in a trial on the r05 netlist.
 - Placement results move by up to 0.3 ns of WNS between runs at four and eight threads; the flow pins eight.
   The detailed router of r10 ran at ten threads (`make droute THREADS=10`).
-- Five mutants survive. Four change no port in any bench run: the Lambda store's output register reload, the
+- The pair's bench leaves four of its 30 drawn mutants alive in the default draw (26 caught, the bar is 26)
+  and three with another seed: a one-cycle later bank handover, a Lambda vz bit that no committed case sets,
+  a credit register without reset that the shared reset keeps at 0, and an SRAM read enable whose data no
+  output uses. Two more with another seed need a reset in mid-traffic, which the pair's bench does not apply.
+- Five mutants of the block survive. Four change no port in any bench run: the Lambda store's output register reload, the
   acknowledge toggle's reset by aresetn alone, the divider operand load and the builder's ty clear. The fifth,
   in the pair queue's fill rule, moves only the cycle at which records leave, for which the specification
   sets no bound.
