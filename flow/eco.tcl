@@ -6,6 +6,7 @@ read_db $build_dir/6_2_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/bonito_hcf.flow.sdc
 source $platform_dir/setRC.tcl
+file mkdir $build_dir/reports
 set block [ord::get_db_block]
 
 # time both corners from the routed wires

@@ -142,15 +142,30 @@ Correlation on the r10 views
    check: pass chain hold fast: model 0.272 ns, flat 0.288 ns, difference -0.017 ns, limit 0.214 ns
    correlate: PASS
 
-ECO stage, second side run
---------------------------
+ECO stage, further side runs
+----------------------------
 
-The ECO stage was started again on a copy of the routed database at six threads, beside the pair's sign-off
-run. It repeated the first side run's figures up to its detailed route (631 new or resized cells, 57 diodes,
-3,307 nets to route again, hold 0 and setup -1.719 ns on the old extraction), and both times the
-out-of-memory killer ended it in the detailed route, to which it had been made the first victim. The pair's
-DRC alone took over 40 GB. The ECO stage therefore still has no result on r10. Its timing also reads part of
-the extraction without the split clock-gate copies, whose names hold a slash (the reader warns
+The ECO stage was started again on a copy of the routed database, in a build folder of its own. Each run
+repeated the first side run's figures up to its detailed route (631 new or resized cells, 57 diodes, 3,307 nets
+to route again, hold 0 and setup -1.719 ns on the old extraction). Twice, at six threads beside the pair's
+sign-off runs, the out-of-memory killer ended it in the detailed route, to which it had been made the first
+victim. The third run, at the flow's eight threads with the machine to itself, routed the changed nets to no
+violation in four iterations (45 minutes).
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 10513.
+   [INFO DRT-0199]   Number of violations = 5881.
+   [INFO DRT-0199]   Number of violations = 5764.
+   [INFO DRT-0199]   Number of violations = 27.
+   [INFO DRT-0199]   Number of violations = 0.
+   [ERROR ODB-0269] Unable to open .../reports/6_3_route_drc.rpt to write markers
+   eco: incremental route ended with error ODB-0269, every signal net is routed again
+
+The router could not write its marker report, because the side run's build folder had no ``reports`` folder
+(the make flow's has one from the earlier stages). The stage took that for a failed route and went on to its
+full-route fallback, which was stopped for time. The stage now makes the folder itself. The ECO stage therefore still has no result on r10. Its timing also reads part of the extraction
+without the split clock-gate copies, whose names hold a slash (the reader warns
 ``pin ... u_cell_split_91:21 not found``).
 
 What the next pass must change

@@ -84,8 +84,9 @@ Open (each is listed with its figure in `signoff/pending`):
 - Clock insertion delay (3.37 ns at the tree stage, 4.73 ns routed) and routed skew (2.26 ns); two port
   registers 0.93 ns from the mean clock arrival.
 - The ECO stage has run to the end only on the r07 database (94 minutes at four threads). On r10 it reached
-  its detailed route three times (hold 0 and setup -1.72 ns on the old extraction, 631 cells and 57 diodes) and
-  was stopped each time to leave memory to the sign-off runs.
+  hold 0 and setup -1.72 ns on the old extraction (631 cells and 57 diodes), and in its third side run routed
+  the changed nets to no violation, but a missing report folder sent it to its full-route fallback, which was
+  stopped for time. Two earlier side runs were ended by the out-of-memory killer beside the sign-off runs.
 - DRC of the block reads NW.b1 markers inside the kit's SRAMs, which the check strips of their taps (a `tool:`
   row). Because of that failure, the pair's LVS cannot take the block as clean.
 - The pair's whole run has no verdict, because its DRC with the kit's extra rule sets needs more memory and
@@ -116,6 +117,8 @@ Known weaknesses, not yet fixed:
 - `make lint` reports latch warnings from the testbench's clock-gate model, and one SYNCASYNCNET warning.
 - The final database carries no extraction, so `make signoff` reads the own clock check on it from an
   estimate; the r10 figures above come from the detailed-routed database and its extraction.
+- The ECO stage reads the detailed-routed extraction, whose names of the split clock-gate copies hold a slash,
+  and those pins get no parasitics in its timing (STA-1652 warnings). The final stage renames them.
 - `make final` reads the ECO's database. In r10, as in r07, the final stage and the GDS recipe were run on the
   detailed-routed database by hand.
 
