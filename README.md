@@ -53,7 +53,8 @@ Each figure names its run and commit; the runs are described in `runs/`.
 | Well rules of the kit's deck on the streamed GDS with the SRAM layouts | no marker | none | own check `make check-wells`, commit 379c2d4, on r10 |
 | Gate-level simulation of the routed netlist | all runs pass | passed (sign-off's runs) | r10 sign-off |
 | Chain slack, views against flat timing of `bonito_pair` | within 0.214 ns | +0.002 ns setup and -0.043 ns hold at slow, at most 0.027 ns at typical and fast | own correlation script on the r10 views, commit 33695fe |
-| Mutants caught, all modules / control | 85% / 70% | passed in CI | CI of commit 59ffd9b |
+| Mutants caught, all modules / control | 85% / 70% | passed in CI | CI of commit 55283a8 |
+| Mutants caught by the two-copy bench, all modules / control | 85% / 70% | 26 of 30 (86.7%) / 18 of 20; 27 of 30 / 16 of 20 with `--seed 7`; 22 of 30 in the whole run of r10 with the earlier bench | `signoff run --only bench,mutants`, commit aa9b1d4 |
 | Line and branch coverage | 90% | passed | r10 sign-off |
 
 ## What is closed and what is open
