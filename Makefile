@@ -134,7 +134,7 @@ $(BUILD_DIR)/route.inputs: $(BUILD_DIR)/5_cts.odb flow/route.tcl flow/corners.tc
 $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/6_1_grt.log
 
-$(BUILD_DIR)/droute.inputs: $(BUILD_DIR)/6_1_grt.odb flow/droute.tcl flow/setup.tcl FORCE
+$(BUILD_DIR)/droute.inputs: $(BUILD_DIR)/6_1_grt.odb flow/droute.tcl flow/names.tcl flow/setup.tcl FORCE
 	$(inputs)
 
 $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/droute.inputs
@@ -150,7 +150,7 @@ $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/6_2_route.odb $(BUILD_DIR)/6_2_route.spef 
 $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/eco.inputs
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/6_3_eco.log
 
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/6_3_eco.odb flow/final.tcl flow/setup.tcl FORCE
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/6_3_eco.odb flow/final.tcl flow/names.tcl flow/setup.tcl FORCE
 	$(inputs)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.inputs

@@ -30,6 +30,9 @@ puts "droute: $violations violations left"
 check_antennas -report_file $build_dir/reports/6_2_antennas.rpt
 report_design_area
 
+# Rename the tool-made names ahead of the extraction, so that the ECO stage reads parasitics for every net.
+source flow/names.tcl
+
 write_db $build_dir/6_2_route.odb
 
 # Extract the routed wires for the timing ECO only after the database is written, because extraction alters the
