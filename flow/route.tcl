@@ -9,18 +9,27 @@ source $platform_dir/setRC.tcl
 file mkdir $build_dir/reports
 
 # Route signals on Metal2 to Metal5, and keep Metal2 lightly loaded, because a crowded Metal2 slows the
-# detailed router most. Metal3 keeps more of its tracks: at 0.5 the read data leaving the SRAM channels' east
-# mouths overflowed it by up to 28 tracks.
+# detailed router most. Metal3 and Metal5 keep more of their tracks, because the SRAM data leave the channels
+# through their east and west mouths on those layers. With 0.3 on Metal3 and 0.15 on Metal5, the channel under the
+# fifth SRAM still overflowed by 104 after 50 iterations on the frozen outline.
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal5 0.1
 
 # route
 pin_access
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/6_1_congestion.rpt -verbose
+global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build_dir/reports/6_1_congestion.rpt -verbose
 puts "route: global route done"
+
+# Stop on any overflow that is left. The router writes its congestion report only when there is some.
+proc check_overflow {report} {
+  if {[file exists $report] && [file size $report] > 0} {
+    error "route: global route left overflow, see $report"
+  }
+}
+check_overflow $build_dir/reports/6_1_congestion.rpt
 
 # Release the placement fences. Only diodes and small repairs move cells from here on, and a diode for an SRAM
 # input must be free to sit in the SRAM's channel.
@@ -41,11 +50,11 @@ repair_timing -hold -hold_margin 0.03
 set_dont_use [get_lib_cells sg13g2_dlygate*]
 repair_design
 detailed_placement -max_displacement {1000 200}
-global_route -end_incremental -allow_congestion
 
-# Route globally again from scratch, because the incremental pass runs no congestion iterations and left the
-# repair's changes overflowing.
-global_route -congestion_iterations 50 -congestion_report_file $build_dir/reports/6_1_congestion_repair.rpt -verbose
+# Keep the routes of every net that the repair did not touch. A second route from scratch in run r10 detoured
+# the clock and the SRAM data round the channel mouths and cost 3.3 ns of setup.
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/6_1_congestion_incremental.rpt
+check_overflow $build_dir/reports/6_1_congestion_incremental.rpt
 estimate_parasitics -global_routing
 report_corners "route: after repair"
 
