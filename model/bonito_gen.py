@@ -43,7 +43,7 @@ DEFAULTS = {
 WIDE_LAMBDA = {LAM_DCA2: 0xFFFF, LAM_ZLO: 0, LAM_ZHI: 0xFFFF, LAM_M2LO: 0, LAM_M2HI: 0xFFFFFFFF}
 WIDE_XI = {XI_DCA2: 0xFFFF, XI_ZLO: 0, XI_ZHI: 0xFFFF, XI_M2LO: 0, XI_M2HI: 0xFFFFFFFF}
 
-CASE_SEEDS = {'reference': 11, 'random': 12, 'limits': 13, 'dense': 14, 'directed': 15, 'config': 16}
+CASE_SEEDS = {'reference': 11, 'random': 12, 'limits': 13, 'dense': 14, 'directed': 15, 'config': 16, 'vertex': 17}
 MAX_ATTEMPTS = 20000
 
 
@@ -633,6 +633,159 @@ def directed_case(runner):
     return events, config_writes(0, {})
 
 
+def pair_terms(held, pion):
+    """Cross, dot and S of two record lines, as the lanes and the builder form them."""
+    dx = held[0] - pion[0]
+    dy = held[1] - pion[1]
+    dtx = held[2] - pion[2]
+    dty = held[3] - pion[3]
+    return dx * dty - dy * dtx, dx * dtx + dy * dty, dtx * dtx + dty * dty
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+def lambda_line(proton, pion):
+    """Vertex z and line fields (x, y, tx, ty) of a Lambda, as the builder computes them."""
+    _, dot, s = pair_terms(proton, pion)
+    vz = clamp((-dot * 4096) // s, 0, 65535)
+    vx = clamp(((proton[0] + pion[0]) * 4096 + (proton[2] + pion[2]) * vz) >> 13, -32768, 32767)
+    vy = clamp(((proton[1] + pion[1]) * 4096 + (proton[3] + pion[3]) * vz) >> 13, -32768, 32767)
+    px = proton[4] + pion[4]
+    py = proton[5] + pion[5]
+    pz = proton[6] + pion[6]
+    tx = clamp((px * 16384) // pz, -32768, 32767) if pz else 0
+    ty = clamp((py * 16384) // pz, -32768, 32767) if pz else 0
+    x = clamp((vx * 4096 - tx * vz) >> 12, -32768, 32767)
+    y = clamp((vy * 4096 - ty * vz) >> 12, -32768, 32767)
+    return vz, (vx, vy), [x, y, tx, ty]
+
+
+def xi_depth(line, pion, registers):
+    """Depth and Sn of a Xi-pass pair that meets the closest-approach and lower cuts, else None."""
+    cross, dot, s = pair_terms(line, pion)
+    sn = s >> 12
+    crossn = cross >> 12
+    if sn == 0 or sn >= 1 << 18 or crossn < -(1 << 17) or crossn >= 1 << 17:
+        return None
+    if crossn * crossn * 4096 > registers[XI_DCA2] * sn or -dot < registers[XI_ZLO] * sn:
+        return None
+    return -dot, sn
+
+
+def probe_pion(rng, line, vz, downstream, registers):
+    """Pion that crosses the Lambda line one vz step upstream of vz (passes the Xi cut) or downstream (fails it).
+
+    The slope differences are 1024 and 64, so S is exactly 257 * 2^12 and each 1/16 mm step across the small
+    difference moves the depth by a quarter of the cut's step. No bit of the Lambda's vz can then change
+    without one of its two probes changing its Xi result.
+    """
+    large = rng.choice([-1024, 1024])
+    small = rng.choice([-64, 64])
+    differences = (large, small) if rng.random() < 0.5 else (small, large)
+    slopes = [line[2] - differences[0], line[3] - differences[1]]
+    start = [line[axis] + round(differences[axis] * vz / 4096.0) for axis in range(2)]
+    fine = 0 if abs(differences[0]) == 64 else 1
+    for offset in sorted(range(-48, 49), key=abs):
+        position = list(start)
+        position[fine] += offset
+        if any(value < -32768 or value > 32767 for value in position + slopes):
+            return None
+        fields = position + slopes + [0, 0, 0, 4000]
+        terms = xi_depth(line, fields, registers)
+        if terms is None:
+            continue
+        depth, sn = terms
+        low, high = (vz * sn, (vz + 1) * sn) if downstream else ((vz - 1) * sn, vz * sn)
+        if low < depth <= high:
+            return fields
+    return None
+
+
+def vertex_case(runner):
+    # Open the upper cuts and the Xi mass window, so that a Xi-minus candidate depends on its Lambda's vz.
+    registers = {LAM_ZHI: 0xFFFF, XI_ZHI: 0xFFFF, XI_M2LO: 0, XI_M2HI: 0xFFFFFFFF, SECTOR: 0x3}
+    active = dict(DEFAULTS)
+    active.update(registers)
+
+    # Build one decay whose Lambda line has its vertex near the wanted vz and whose tracks fit the formats.
+    def decay(rng, number, wanted):
+        while True:
+            momentum = scaled(direction(rng, 0.06), rng.uniform(3000.0, 9000.0))
+            tracks = lambda_daughters(rng, target_vertex(rng), momentum, 0.0, 0.0, ('lambda', number),
+                                      decay_z=wanted / 4.0 + rng.uniform(-0.2, 0.2))
+            if not tracks:
+                continue
+            vz, vertex, line = lambda_line(tracks[0].fields, tracks[1].fields)
+            if all(abs(value) < 30000 for value in list(vertex) + line):
+                return tracks, vz, line
+
+    # A trial event reuses the tracks of the last one, so clear their last flags first.
+    def unframed(tracks):
+        for track in tracks:
+            track.last = False
+        return Event(tracks, 0, 'trial')
+
+    # Add decays one at a time, so that a proton and a pion of different decays never make a Lambda and
+    # decay d stays Lambda d.
+    def build(index, targets, exact):
+        seed = CASE_SEEDS['vertex'] * 1000000 + index * 10000
+        rng = random.Random(seed)
+        protons = []
+        pions = []
+        lambdas = []
+        for number, wanted in enumerate(targets):
+            for attempt in range(MAX_ATTEMPTS):
+                tracks, vz, line = decay(rng, number, wanted)
+                if exact and vz != wanted:
+                    continue
+                trial = unframed(protons + [tracks[0]] + pions + [tracks[1]])
+                result = runner.trial(trial, active)
+                if (result.end['lambdas'] == number + 1 and result.lambdas[number][1:3] == (number, number)
+                        and result.end['dropped'] == 0):
+                    break
+            else:
+                raise SystemExit('bonito_gen: no decay found for vertex event %d Lambda %d' % (index, number))
+            protons.append(tracks[0])
+            pions.append(tracks[1])
+            lambdas.append((vz, line))
+
+        # two probe pions for every Lambda, one on each side of its vz
+        probes = []
+        for number, (vz, line) in enumerate(lambdas):
+            for downstream in (False, True):
+                while True:
+                    fields = probe_pion(rng, line, vz, downstream, active)
+                    if fields:
+                        break
+                probes.append(Track(PION, fields, ('probe', number, 'downstream' if downstream else 'upstream')))
+        rng.shuffle(probes)
+        event = unframed(protons + pions + probes)
+        event.seed = seed
+        event.title = 'vertex event %d, 64 Lambdas, two probe pions each' % index
+        return event, [vz for vz, _ in lambdas]
+
+    # The second event's vertices are the bitwise complements of the first's, so every bit of every table
+    # entry is 1 in one event and 0 in the other.
+    rng = random.Random(CASE_SEEDS['vertex'] * 1000000)
+    first, values = build(0, [rng.randint(1700, 63800) for _ in range(64)], False)
+    second, complements = build(1, [0xFFFF - value for value in values], True)
+    print('  vertex events: vz of the first event from %d to %d' % (min(values), max(values)))
+
+    # every upstream probe must make a Xi-minus candidate with its own Lambda, and no downstream probe
+    for event in (first, second):
+        result = runner.trial(event, active)
+        _, pions = event.stored_labels()
+        found = {(index, pions[pion]) for index, pion, _ in result.xis}
+        for number in range(64):
+            if (number, ('probe', number, 'upstream')) not in found:
+                raise SystemExit('bonito_gen: upstream probe of Lambda %d makes no candidate' % number)
+            if (number, ('probe', number, 'downstream')) in found:
+                raise SystemExit('bonito_gen: downstream probe of Lambda %d makes a candidate' % number)
+    return [first, second], config_writes(0, registers)
+
+
 def config_case(runner):
     steps = [
         {SECTOR: 0x5},
@@ -666,7 +819,7 @@ def config_case(runner):
 
 
 BUILDERS = {'reference': reference_case, 'random': random_case, 'limits': limits_case, 'dense': dense_case,
-            'directed': directed_case, 'config': config_case}
+            'directed': directed_case, 'config': config_case, 'vertex': vertex_case}
 
 
 # Output
