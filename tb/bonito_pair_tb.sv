@@ -32,6 +32,12 @@ module bonito_pair_tb;
   localparam int SLOT_EVENTS = 2048;
   localparam int REQUEST_LIMIT = 512;
   localparam int CORE_RESET_CYCLES = 8;
+  localparam int AXI_RESET_CYCLES = 4;
+
+  // Reset timing at the pins. Each reset takes two synchronizer stages and the core reset three delay
+  // stages more, so outputs may still change for five clk edges after a pin falls or rises.
+  localparam int RESET_SETTLE = 6;
+  localparam int RESET_LIMIT = 40000;
 
   logic clk;
   logic aclk;
@@ -166,8 +172,12 @@ module bonito_pair_tb;
 
   // track feed
   bit feed_enable;
+  bit feed_cut;
   int feed_line [0:1];
   int feed_gap_percent;
+  int event_records_fed [0:1];
+  int event_pions_fed [0:1];
+  int pion_fed_cycle [0:1];
 
   // west neighbour
   bit links_live;
@@ -183,6 +193,7 @@ module bonito_pair_tb;
   int chain_timed;
 
   // east neighbour
+  bit credits_held;
   int east_outstanding;
   int credit_due [$];
   int credit_delay_max;
@@ -202,6 +213,11 @@ module bonito_pair_tb;
   int access_wait [0:1];
   int access_issue [0:2*REQUEST_LIMIT-1];
   int access_answer [0:2*REQUEST_LIMIT-1];
+  bit request_abandoned [0:2*REQUEST_LIMIT-1];
+
+  // outputs that must stay at rest while a reset holds the logic behind them
+  bit core_quiet;
+  bit axi_quiet;
 
   // register model of each copy, indexed by word address
   logic [31:0] shadow_value [0:1][CONFIG_FIRST:CONFIG_LAST];
@@ -489,12 +505,23 @@ module bonito_pair_tb;
     for (int copy = 0; copy < 2; copy++) begin
       if (trk_in_valid[copy] && trk_in_ready[copy]) begin
         feed_line[copy]++;
+        event_records_fed[copy]++;
+        if (trk_in_kind[copy] == 2'd1) begin
+          event_pions_fed[copy]++;
+          pion_fed_cycle[copy] = cycle;
+        end
         if (trk_in_last[copy]) begin
           close_cycle[copy * SLOT_EVENTS + closed_total[copy]] = cycle;
           closed_total[copy]++;
+          event_records_fed[copy] = 0;
+          event_pions_fed[copy] = 0;
         end
       end
-      if (!trk_in_valid[copy] || trk_in_ready[copy]) begin
+
+      // The fitter is reset with the row, so it withdraws a record that has not moved.
+      if (feed_cut) begin
+        trk_in_valid[copy] <= 1'b0;
+      end else if (!trk_in_valid[copy] || trk_in_ready[copy]) begin
         if (feed_enable && feed_line[copy] <= track_total[copy] && $urandom_range(99, 0) >= feed_gap_percent) begin
           trk_in_valid[copy] <= 1'b1;
           trk_in_last[copy] <= track_mem[copy * SLOT_LINES + feed_line[copy]][130];
@@ -589,7 +616,7 @@ module bonito_pair_tb;
 
     // Return one credit a cycle when due. A hold period stops the returns for a stretch, which backs the link up
     // through both copies.
-    if (credit_due.size() > 0 && credit_due[0] <= cycle &&
+    if (credit_due.size() > 0 && credit_due[0] <= cycle && !credits_held &&
         !(credit_hold_period > 0 && cycle % credit_hold_period < credit_hold_length)) begin
       chain_out_credit <= 1'b1;
       void'(credit_due.pop_front());
@@ -617,7 +644,20 @@ module bonito_pair_tb;
     for (int copy = 0; copy < 2; copy++) begin
       index = copy * REQUEST_LIMIT + request_done[copy];
       access_wait[copy]++;
-      case (access_state[copy])
+
+      // The master is reset with the slave. It drops its valids and abandons the access in progress.
+      if (!aresetn) begin
+        axi_awvalid[copy] <= 1'b0;
+        axi_wvalid[copy] <= 1'b0;
+        axi_arvalid[copy] <= 1'b0;
+        access_wait[copy] = 0;
+        if (access_state[copy] != 0) begin
+          request_abandoned[index] = 1'b1;
+          access_answer[index] = cycle;
+          request_done[copy]++;
+          access_state[copy] = 0;
+        end
+      end else case (access_state[copy])
         // issue the next request
         0: begin
           if (aresetn && request_done[copy] < request_count[copy]) begin
@@ -680,6 +720,7 @@ module bonito_pair_tb;
     request_write[index] = is_write;
     request_address[index] = address;
     request_data[index] = data;
+    request_abandoned[index] = 1'b0;
     request_count[copy]++;
     return index;
   endfunction
@@ -688,6 +729,15 @@ module bonito_pair_tb;
     while (request_done[WEST] < request_count[WEST] || request_done[EAST] < request_count[EAST]) begin
       @(posedge clk);
     end
+  endtask
+
+  task automatic configure_both();
+    configure(WEST);
+    configure(EAST);
+    wait_accesses();
+    check_responses("configuration");
+    progress("both copies configured");
+    check_registers("configured, commit pending", 32'h1);
   endtask
 
   // Write the case's configuration with the copy's own sector, and commit it for the first event.
@@ -714,6 +764,9 @@ module bonito_pair_tb;
     for (int copy = 0; copy < 2; copy++) begin
       for (int number = 0; number < request_count[copy]; number++) begin
         index = copy * REQUEST_LIMIT + number;
+        if (request_abandoned[index]) begin
+          continue;
+        end
         if (response_code[index] !== RESP_OKAY) begin
           fail($sformatf("%s copy, %s: access to 0x%02h answered %b", copy_name[copy], what, request_address[index],
             response_code[index]));
@@ -787,12 +840,28 @@ module bonito_pair_tb;
     return 32'h0;
   endfunction
 
+  // wait for the reads of each copy from its request first on, and compare them with the model
+  task automatic compare_reads(input string what, input int first [0:1], input logic [31:0] status);
+    int index;
+    logic [31:0] expected;
+    wait_accesses();
+    check_responses(what);
+    for (int copy = 0; copy < 2; copy++) begin
+      for (int number = first[copy]; number < request_count[copy]; number++) begin
+        index = copy * REQUEST_LIMIT + number;
+        expected = model_read(copy, request_address[index], status);
+        if (response_data[index] !== expected) begin
+          fail($sformatf("%s copy, %s: register 0x%02h reads 0x%08h, expected 0x%08h", copy_name[copy], what,
+            request_address[index], response_data[index], expected));
+        end
+      end
+    end
+  endtask
+
   // Read the whole map of both copies, a few unmapped words included, and compare it with the model. The
   // low two address bits are ignored, so 0x5B reads the unmapped word 0x58.
   task automatic check_registers(input string what, input logic [31:0] status);
     int first [0:1];
-    int index;
-    logic [31:0] expected;
     logic [7:0] extra [0:3];
     extra[0] = 8'h80;
     extra[1] = 8'hA4;
@@ -807,19 +876,22 @@ module bonito_pair_tb;
         void'(queue_access(copy, 1'b0, extra[number], 32'h0));
       end
     end
-    wait_accesses();
-    check_responses(what);
+    compare_reads(what, first, status);
+    progress($sformatf("%s: register map of both copies checked", what));
+  endtask
+
+  // read the ID and the shadow registers of both copies while they run
+  task automatic check_configuration(input string what);
+    int first [0:1];
     for (int copy = 0; copy < 2; copy++) begin
-      for (int number = first[copy]; number < request_count[copy]; number++) begin
-        index = copy * REQUEST_LIMIT + number;
-        expected = model_read(copy, request_address[index], status);
-        if (response_data[index] !== expected) begin
-          fail($sformatf("%s copy, %s: register 0x%02h reads 0x%08h, expected 0x%08h", copy_name[copy], what,
-            request_address[index], response_data[index], expected));
-        end
+      first[copy] = request_count[copy];
+      void'(queue_access(copy, 1'b0, REG_ID, 32'h0));
+      for (int word = CONFIG_FIRST; word <= CONFIG_LAST; word++) begin
+        void'(queue_access(copy, 1'b0, 8'(4 * word), 32'h0));
       end
     end
-    progress($sformatf("%s: register map of both copies checked", what));
+    compare_reads(what, first, 32'h0);
+    progress($sformatf("%s: configuration of both copies checked", what));
   endtask
 
   // rewrite the shadows and try the read-only and unmapped words
@@ -877,6 +949,9 @@ module bonito_pair_tb;
       index = probe_index.pop_front();
       copy = probe_copy.pop_front();
       base = copy * SLOT_EVENTS;
+      if (request_abandoned[index]) begin
+        continue;
+      end
       value = response_data[index];
       issue = access_issue[index];
       answer = access_answer[index];
@@ -961,6 +1036,163 @@ module bonito_pair_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------------------------
+  // resets in mid-traffic
+
+  // Nothing moves at a port while the logic behind it is held in reset.
+  always @(posedge clk) begin
+    for (int copy = 0; copy < 2; copy++) begin
+      if (core_quiet && trk_in_ready[copy] !== 1'b0) begin
+        fail($sformatf("%s copy: trk_in_ready is %b during the core reset", copy_name[copy], trk_in_ready[copy]));
+      end
+      if (core_quiet && (axi_awready[copy] !== 1'b0 || axi_wready[copy] !== 1'b0 || axi_arready[copy] !== 1'b0)) begin
+        fail($sformatf("%s copy: an AXI ready is high during the core reset", copy_name[copy]));
+      end
+    end
+    if (core_quiet && (chain_out_valid !== 1'b0 || chain_in_credit !== 1'b0)) begin
+      fail($sformatf("chain_out_valid %b, chain_in_credit %b during the core reset", chain_out_valid, chain_in_credit));
+    end
+  end
+
+  always @(posedge aclk) begin
+    for (int copy = 0; copy < 2; copy++) begin
+      if (axi_quiet && (axi_awready[copy] !== 1'b0 || axi_wready[copy] !== 1'b0 || axi_arready[copy] !== 1'b0 ||
+                        axi_bvalid[copy] !== 1'b0 || axi_rvalid[copy] !== 1'b0)) begin
+        fail($sformatf("%s copy: AXI outputs not at rest during the AXI reset", copy_name[copy]));
+      end
+    end
+  end
+
+  // Start both cases again from their first record, as the copies do after a core reset.
+  task automatic restart_cases();
+    for (int copy = 0; copy < 2; copy++) begin
+      feed_line[copy] = 1;
+      event_records_fed[copy] = 0;
+      event_pions_fed[copy] = 0;
+      lambda_head[copy] = 0;
+      xi_head[copy] = 0;
+      end_head[copy] = 0;
+      closed_total[copy] = 0;
+      for (int word = CONFIG_FIRST; word <= CONFIG_LAST; word++) begin
+        shadow_value[copy][word] = config_reset(word);
+      end
+      for (int word = COUNTER_FIRST; word <= COUNTER_LAST; word++) begin
+        counter_value[copy][word] = 0;
+      end
+    end
+    for (int number = 0; number < 2 * SLOT_EVENTS; number++) begin
+      close_cycle[number] = 0;
+      end_cycle[number] = 0;
+    end
+  endtask
+
+  // Wait until both copies are loading an event with pions in it, the west one while it still finds an
+  // earlier event.
+  task automatic wait_reset_point();
+    int start;
+    start = cycle;
+    while (!(closed_total[WEST] >= 2 && event_records_fed[WEST] >= 40 &&
+             event_pions_fed[EAST] >= 1 && cycle - pion_fed_cycle[EAST] >= 3)) begin
+      @(posedge clk);
+      if (cycle - start > RESET_LIMIT) begin
+        fatal("no cycle with both copies loading pions came for the core reset");
+      end
+    end
+    progress($sformatf("core reset with the west copy %0d records and the east copy %0d pions into their events",
+      event_records_fed[WEST], event_pions_fed[EAST]));
+  endtask
+
+  // Hold rst_n low for its minimum length in mid-traffic, with aresetn high. The row's neighbours are reset
+  // with it: the fitter withdraws its records, the west neighbour stops sending and the east one stops
+  // returning credits. Records that leave before the core reset acts are still checked. An AXI read is issued
+  // during the reset and another in the first cycle after it, and both must wait for the core.
+  task automatic core_reset_mid_traffic();
+    feed_enable = 1'b0;
+    feed_cut = 1'b1;
+    chain_budget = 0;
+    credits_held = 1'b1;
+    #0.001;
+    rst_n = 1'b0;
+    repeat (RESET_SETTLE) @(posedge clk);
+    links_live = 1'b0;
+    core_quiet = 1'b1;
+    for (int copy = 0; copy < 2; copy++) begin
+      void'(queue_access(copy, 1'b0, REG_ID, 32'h0));
+    end
+    repeat (CORE_RESET_CYCLES - RESET_SETTLE) @(posedge clk);
+    #0.001;
+    rst_n = 1'b1;
+    for (int copy = 0; copy < 2; copy++) begin
+      void'(queue_access(copy, 1'b0, REG_ID, 32'h0));
+    end
+    repeat (RESET_SETTLE - 1) @(posedge clk);
+    core_quiet = 1'b0;
+    progress($sformatf("core reset released, %0d west and %0d east events ended before it", end_head[WEST],
+      end_head[EAST]));
+
+    // both neighbours start again from reset
+    restart_cases();
+    west_credits = LINK_CREDITS;
+    chain_flight.delete();
+    chain_flight_edge.delete();
+    chain_flight_timed.delete();
+    east_outstanding = 0;
+    credit_due.delete();
+    credits_held = 1'b0;
+    feed_cut = 1'b0;
+    @(posedge clk);
+    links_live = 1'b1;
+    wait_accesses();
+    check_responses("reads across the core reset");
+  endtask
+
+  // Hold aresetn low for its minimum length while both copies find events and an AXI read is in progress.
+  // The core goes on, keeps its configuration and counters, and the read is abandoned.
+  task automatic axi_reset_mid_traffic();
+    int first [0:1];
+    probe_enable = 1'b0;
+    wait_accesses();
+    for (int copy = 0; copy < 2; copy++) begin
+      first[copy] = queue_access(copy, 1'b0, REG_ID, 32'h0);
+    end
+    while (access_state[WEST] == 0 || access_state[EAST] == 0) begin
+      @(posedge clk);
+    end
+    @(posedge aclk);
+    #0.001;
+    aresetn = 1'b0;
+    repeat (3) @(posedge aclk);
+    axi_quiet = 1'b1;
+    repeat (AXI_RESET_CYCLES - 3) @(posedge aclk);
+    #0.001;
+    aresetn = 1'b1;
+    for (int copy = 0; copy < 2; copy++) begin
+      void'(queue_access(copy, 1'b0, REG_ID, 32'h0));
+    end
+    repeat (2) @(posedge aclk);
+    axi_quiet = 1'b0;
+    for (int copy = 0; copy < 2; copy++) begin
+      if (!request_abandoned[first[copy]]) begin
+        fail($sformatf("%s copy: the read in progress at the AXI reset was answered", copy_name[copy]));
+      end
+    end
+    wait_accesses();
+    check_responses("reads across the AXI reset");
+    check_configuration("after the AXI reset");
+    progress($sformatf("AXI reset in mid-traffic, %0d west and %0d east events ended so far", end_head[WEST],
+      end_head[EAST]));
+    probe_enable = 1'b1;
+  endtask
+
+  task automatic choose_run(input string west_case, input string east_case, input int chain_rate,
+                            input int credit_delay, input int feed_gap);
+    load_case(WEST, west_case);
+    load_case(EAST, east_case);
+    chain_rate_percent = chain_rate;
+    credit_delay_max = credit_delay;
+    feed_gap_percent = feed_gap;
+  endtask
+
   initial begin
     run_name = "workload";
     void'($value$plusargs("test=%s", run_name));
@@ -971,8 +1203,12 @@ module bonito_pair_tb;
     copy_sector[WEST] = WEST_SECTOR;
     copy_sector[EAST] = EAST_SECTOR;
     feed_enable = 1'b0;
+    feed_cut = 1'b0;
     feed_gap_percent = 0;
     links_live = 1'b0;
+    credits_held = 1'b0;
+    core_quiet = 1'b0;
+    axi_quiet = 1'b0;
     west_credits = LINK_CREDITS;
     chain_budget = 0;
     chain_rate_percent = 0;
@@ -985,26 +1221,12 @@ module bonito_pair_tb;
     credit_hold_period = 0;
     credit_hold_length = 0;
     east_records = 0;
+    restart_cases();
     for (int copy = 0; copy < 2; copy++) begin
-      feed_line[copy] = 1;
-      lambda_head[copy] = 0;
-      xi_head[copy] = 0;
-      end_head[copy] = 0;
       request_count[copy] = 0;
       request_done[copy] = 0;
       access_state[copy] = 0;
       access_wait[copy] = 0;
-      closed_total[copy] = 0;
-      for (int word = CONFIG_FIRST; word <= CONFIG_LAST; word++) begin
-        shadow_value[copy][word] = config_reset(word);
-      end
-      for (int word = COUNTER_FIRST; word <= COUNTER_LAST; word++) begin
-        counter_value[copy][word] = 0;
-      end
-    end
-    for (int number = 0; number < 2 * SLOT_EVENTS; number++) begin
-      close_cycle[number] = 0;
-      end_cycle[number] = 0;
     end
     probe_enable = 1'b0;
     probe_margin = 400;
@@ -1039,29 +1261,16 @@ module bonito_pair_tb;
 
     // choose the cases and the link behaviour of the run
     case (run_name)
-      "workload": begin
-        load_case(WEST, "reference");
-        load_case(EAST, "random");
-        chain_rate_percent = 10;
-        credit_delay_max = 3;
-      end
+      "workload": choose_run("reference", "random", 10, 3, 0);
       "stall": begin
-        load_case(WEST, "dense");
-        load_case(EAST, "directed");
-        chain_rate_percent = 40;
-        credit_delay_max = 6;
+        choose_run("dense", "directed", 40, 6, 20);
         credit_hold_period = 1500;
         credit_hold_length = 600;
-        feed_gap_percent = 20;
         probe_margin = 1200;
       end
-      "swap": begin
-        load_case(WEST, "directed");
-        load_case(EAST, "dense");
-        chain_rate_percent = 25;
-        credit_delay_max = 8;
-        feed_gap_percent = 10;
-      end
+      "swap": choose_run("directed", "dense", 25, 8, 10);
+      "vertex": choose_run("vertex", "vertex", 20, 4, 5);
+      "reset": choose_run("reference", "random", 15, 5, 10);
       default: fatal($sformatf("unknown test %s", run_name));
     endcase
 
@@ -1076,17 +1285,26 @@ module bonito_pair_tb;
 
     // check the reset values, then configure both copies
     check_registers("after reset", 32'h0);
-    configure(WEST);
-    configure(EAST);
-    wait_accesses();
-    check_responses("configuration");
-    progress("both copies configured");
-    check_registers("configured, commit pending", 32'h1);
+    configure_both();
+
+    // Interrupt the first pass with a core reset, then run both cases again from their start.
+    if (run_name == "reset") begin
+      chain_budget = 300;
+      feed_enable = 1'b1;
+      wait_reset_point();
+      core_reset_mid_traffic();
+      check_registers("after the core reset", 32'h0);
+      configure_both();
+    end
 
     // run both cases with chain traffic from the west, probing STATUS
     chain_budget = 300;
     feed_enable = 1'b1;
     probe_enable = 1'b1;
+    if (run_name == "reset") begin
+      repeat (3000) @(posedge clk);
+      axi_reset_mid_traffic();
+    end
     wait_traffic(watchdog_limit);
     probe_enable = 1'b0;
     wait_accesses();
