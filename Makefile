@@ -37,7 +37,7 @@ lint:
 		$(RTL) $(SIM_MODELS) +define+FUNCTIONAL
 
 # rerun the model on every committed case and compare with the committed expected records
-CASE_NAMES := reference random limits dense directed config vertex
+CASE_NAMES := reference random limits dense directed config vertex crowd
 LANES_RTL := $(shell sed -n 's/.*int LANES = \([0-9]*\);.*/\1/p' rtl/bonito_pkg.sv)
 
 .PHONY: cases-check

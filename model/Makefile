@@ -5,7 +5,7 @@ BUILD := $(ROOT)/build/model
 CASES := $(ROOT)/tests/cases
 MODEL := $(BUILD)/bonito_model
 LANES := $(shell sed -n 's/.*int LANES = \([0-9]*\);.*/\1/p' $(ROOT)/rtl/bonito_pkg.sv)
-NAMES := reference random limits dense directed config vertex
+NAMES := reference random limits dense directed config vertex crowd
 
 .PHONY: model cases expected
 

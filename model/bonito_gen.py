@@ -43,7 +43,7 @@ DEFAULTS = {
 WIDE_LAMBDA = {LAM_DCA2: 0xFFFF, LAM_ZLO: 0, LAM_ZHI: 0xFFFF, LAM_M2LO: 0, LAM_M2HI: 0xFFFFFFFF}
 WIDE_XI = {XI_DCA2: 0xFFFF, XI_ZLO: 0, XI_ZHI: 0xFFFF, XI_M2LO: 0, XI_M2HI: 0xFFFFFFFF}
 
-CASE_SEEDS = {'reference': 11, 'random': 12, 'limits': 13, 'dense': 14, 'directed': 15, 'config': 16, 'vertex': 17}
+CASE_SEEDS = {'reference': 11, 'random': 12, 'limits': 13, 'dense': 14, 'directed': 15, 'config': 16, 'vertex': 17, 'crowd': 18}
 MAX_ATTEMPTS = 20000
 
 
@@ -517,14 +517,20 @@ def limits_case(runner):
     return events, writes
 
 
+def common_vertex(rng, pions, z_low, z_high):
+    """Eight protons and some pions through one point downstream of the target, and that point."""
+    point = (rng.uniform(-50.0, 50.0), rng.uniform(-50.0, 50.0), rng.uniform(z_low, z_high))
+    tracks = cluster(rng, PROTON, 8, point, ((0.0, 0.35), (-0.35, 0.35)), (800.0, 9000.0))
+    tracks += cluster(rng, PION, pions, point, ((-0.8, -0.25), (-0.6, 0.6)), (150.0, 3000.0))
+    return point, tracks
+
+
 def dense_case(runner):
     registers = dict(WIDE_LAMBDA)
     registers.update(WIDE_XI)
 
     def build(rng, seed):
-        point = (rng.uniform(-50.0, 50.0), rng.uniform(-50.0, 50.0), rng.uniform(100.0, 300.0))
-        tracks = cluster(rng, PROTON, 8, point, ((0.0, 0.35), (-0.35, 0.35)), (800.0, 9000.0))
-        tracks += cluster(rng, PION, 40, point, ((-0.8, -0.25), (-0.6, 0.6)), (150.0, 3000.0))
+        _, tracks = common_vertex(rng, 40, 100.0, 300.0)
         rng.shuffle(tracks)
         return Event(tracks, seed, 'dense, 8 protons and 40 pions through one point')
 
@@ -786,6 +792,27 @@ def vertex_case(runner):
     return [first, second], config_writes(0, registers)
 
 
+def crowd_case(runner):
+    registers = dict(WIDE_LAMBDA)
+    registers.update(WIDE_XI)
+
+    # Forty more pions cross the Lambda lines 30 mm upstream of the common vertex. The Xi pass then streams
+    # long groups in which about 60% of the pairs are candidates, while the builder, far behind the short
+    # Lambda pass, still writes Lambda records, so that the two often reach the result buffer together.
+    def build(rng, seed):
+        point, tracks = common_vertex(rng, 24, 300.0, 500.0)
+        upstream = (point[0], point[1], point[2] - 30.0)
+        tracks += cluster(rng, PION, 40, upstream, ((-0.9, 0.9), (-0.9, 0.9)), (150.0, 3000.0), 24)
+        rng.shuffle(tracks)
+        return Event(tracks, seed, 'crowded, 8 protons and 24 pions through one point, 40 pions upstream')
+
+    def accept(event, result):
+        return result.end['lambdas'] == 64 and result.end['xis'] >= 1000
+
+    events = [search(runner, 'crowd', index, build, accept, registers) for index in range(2)]
+    return events, config_writes(0, registers)
+
+
 def config_case(runner):
     steps = [
         {SECTOR: 0x5},
@@ -819,7 +846,7 @@ def config_case(runner):
 
 
 BUILDERS = {'reference': reference_case, 'random': random_case, 'limits': limits_case, 'dense': dense_case,
-            'directed': directed_case, 'config': config_case, 'vertex': vertex_case}
+            'directed': directed_case, 'config': config_case, 'vertex': vertex_case, 'crowd': crowd_case}
 
 
 # Output
