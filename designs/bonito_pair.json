@@ -38,7 +38,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=stall", "+test=swap", "+test=vertex", "+test=reset"]
+    "plusargs": ["+test=workload", "+test=stall", "+test=swap", "+test=vertex", "+test=crowd", "+test=reset"]
   },
   "spec": "doc/integration.rst",
   "model": "model/bonito_model.c",

@@ -60,7 +60,7 @@ reset-x-netlist: $(ICARUS_MODELS)
 # in which two bits of the link between the copies are crossed (PAIR_RTL): the chain records then arrive changed.
 PAIR_SIM_DIR := $(CHECKS_DIR)/pair_tb
 PAIR_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/bonito_pair.json'))['files']))")
-PAIR_TESTS := workload stall swap vertex reset
+PAIR_TESTS := workload stall swap vertex crowd reset
 
 .PHONY: sim-pair
 sim-pair: $(PAIR_SIM_DIR)/Vbonito_pair_tb

@@ -1086,20 +1086,22 @@ module bonito_pair_tb;
     end
   endtask
 
-  // Wait until both copies are loading an event with pions in it, the west one while it still finds an
-  // earlier event.
-  task automatic wait_reset_point();
+  // Wait until both copies are loading an event with pions in it, the copy with the long events while it
+  // still finds an earlier one.
+  task automatic wait_reset_point(input int long_copy);
     int start;
+    int short_copy;
     start = cycle;
-    while (!(closed_total[WEST] >= 2 && event_records_fed[WEST] >= 40 &&
-             event_pions_fed[EAST] >= 1 && cycle - pion_fed_cycle[EAST] >= 3)) begin
+    short_copy = 1 - long_copy;
+    while (!(closed_total[long_copy] >= 2 && event_records_fed[long_copy] >= 40 &&
+             event_pions_fed[short_copy] >= 1 && cycle - pion_fed_cycle[short_copy] >= 3)) begin
       @(posedge clk);
       if (cycle - start > RESET_LIMIT) begin
         fatal("no cycle with both copies loading pions came for the core reset");
       end
     end
-    progress($sformatf("core reset with the west copy %0d records and the east copy %0d pions into their events",
-      event_records_fed[WEST], event_pions_fed[EAST]));
+    progress($sformatf("core reset with the %s copy %0d records and the %s copy %0d pions into their events",
+      copy_name[long_copy], event_records_fed[long_copy], copy_name[short_copy], event_pions_fed[short_copy]));
   endtask
 
   // Hold rst_n low for its minimum length in mid-traffic, with aresetn high. The row's neighbours are reset
@@ -1270,7 +1272,8 @@ module bonito_pair_tb;
       end
       "swap": choose_run("directed", "dense", 25, 8, 10);
       "vertex": choose_run("vertex", "vertex", 20, 4, 5);
-      "reset": choose_run("reference", "random", 15, 5, 10);
+      "crowd": choose_run("crowd", "crowd", 30, 6, 5);
+      "reset": choose_run("random", "reference", 15, 5, 10);
       default: fatal($sformatf("unknown test %s", run_name));
     endcase
 
@@ -1291,7 +1294,7 @@ module bonito_pair_tb;
     if (run_name == "reset") begin
       chain_budget = 300;
       feed_enable = 1'b1;
-      wait_reset_point();
+      wait_reset_point(EAST);
       core_reset_mid_traffic();
       check_registers("after the core reset", 32'h0);
       configure_both();
