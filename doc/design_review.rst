@@ -3,7 +3,8 @@ Bonito-HCF design review
 
 The plan was reviewed twice by reviewers who had only the requirements and the plan, and each finding
 below came with a failing case. The first review's findings are R1 to R20, the second's S1 to S5. Bench runs
-are named after their plusargs (``test=dense`` is the run ``+test=dense`` of ``bonito_hcf_tb``).
+are named after their plusargs (``test=dense`` is the run ``+test=dense`` of ``bonito_hcf_tb``). Runs of the
+two-copy testbench carry its name (``bonito_pair_tb`` ``test=vertex``).
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +40,8 @@ are named after their plusargs (``test=dense`` is the run ``+test=dense`` of ``b
        mass in the Xi window. The plan accepted an Xi-minus downstream of its own Lambda.
      - Serious
      - The Lambda table keeps each vertex z, and the Xi pass uses the smaller of ZHI and that z.
-     - ``test=directed``, first event
+     - ``test=directed``, first event, and ``bonito_pair_tb`` ``test=vertex`` (a candidate one vz step
+       upstream of each of 64 Lambdas and none one step downstream)
    * - R5
      - Two lanes of about 0.64 mm\ :sup:`2` were given a strip of 0.47 mm\ :sup:`2`.
      - Serious
@@ -57,7 +59,8 @@ are named after their plusargs (``test=dense`` is the run ``+test=dense`` of ``b
      - Serious
      - Both resets assert and release on their own clock edge, the ready outputs are low while either
        internal reset is asserted, and accesses cross as request and acknowledge toggles.
-     - ``test=reset``
+     - ``test=reset``, and ``bonito_pair_tb`` ``test=reset`` (each reset alone in mid-traffic in both
+       copies)
    * - R8
      - The only Lambda uses the last proton and the last pion, so the Xi pass was skipped and the bank
        released while the builder still had to read it.

@@ -200,6 +200,16 @@ source keep their order, and the order between sources is free. Give the two cop
 taken from ``chain_in`` when both copies' input FIFOs are empty, both hold a credit and neither has a local
 result waiting leaves on ``chain_out`` six cycles later, three in each copy.
 
+When you reset the row with ``rst_n`` in mid-traffic, reset its neighbours with it, because every event in
+the copies and every credit of the links is lost. The pin passes two synchronizer stages and three delay
+stages, so a record can still leave on ``chain_out`` up to the fifth ``clk`` edge after ``rst_n`` falls, and
+it is a valid result. From the sixth edge after the fall to the fifth after the rise, ``trk_in_ready``, the
+AXI ready outputs, ``chain_out_valid`` and ``chain_in_credit`` of both copies stay low. The testbench's
+``test=reset`` run does this at the minimum length: the fitter withdraws the record that it is offering, the
+west neighbour stops sending and the east neighbour stops returning credits, and afterwards both start again
+with 8 credits and the events counted from 0. With ``aresetn`` alone the copies go on with their events,
+configuration and counters, and the master, reset with the slave, abandons its access in progress.
+
 Timing
 ^^^^^^
 

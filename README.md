@@ -24,7 +24,7 @@ The two-copy test top was built to GDS on the r10 views. Its whole run has no ve
 and the out-of-memory killer ended a deck process in both attempts. Every other group has a result. All pass
 but slack (setup -0.185 ns at an east-copy input, hold -0.112 ns at `scan_in[1]`), the port budgets that
 `signoff` cannot read for a top without registers (a `tool:` row), LVS, which cannot take the block as clean
-while its DRC fails, and mutants (22 of 30 with the bench of that run, 26 of 30 with the current bench in a
+while its DRC fails, and mutants (22 of 30 with the bench of that run, 27 of 30 with the current bench in a
 partial run).
 
 ## Targets and results
@@ -54,7 +54,7 @@ Each figure names its run and commit; the runs are described in `runs/`.
 | Gate-level simulation of the routed netlist | all runs pass | passed (sign-off's runs) | r10 sign-off |
 | Chain slack, views against flat timing of `bonito_pair` | within 0.214 ns | +0.002 ns setup and -0.043 ns hold at slow, at most 0.027 ns at typical and fast | own correlation script on the r10 views, commit 33695fe |
 | Mutants caught, all modules / control | 85% / 70% | passed in CI | CI of commit 55283a8 |
-| Mutants caught by the two-copy bench, all modules / control | 85% / 70% | 26 of 30 (86.7%) / 18 of 20; 27 of 30 / 16 of 20 with `--seed 7`; 22 of 30 in the whole run of r10 with the earlier bench | `signoff run --only bench,mutants`, commit aa9b1d4 |
+| Mutants caught by the two-copy bench, all modules / control | 85% / 70% | 27 of 30 (90%) / 18 of 20; 28 of 30 / 19 of 20 with `--seed 7`; 22 of 30 in the whole run of r10 with the earlier bench | `signoff run --only bench,mutants`, commit 6d95edc |
 | Line and branch coverage | 90% | passed | r10 sign-off |
 
 ## What is closed and what is open
@@ -101,10 +101,18 @@ Known weaknesses, not yet fixed:
   (-1.27 ns) in a trial on the r05 netlist.
 - Placement results move by up to 0.3 ns of WNS between runs at four and eight threads; the flow pins eight.
   The detailed router of r10 ran at ten threads (`make droute THREADS=10`).
-- The pair's bench leaves four of its 30 drawn mutants alive in the default draw (26 caught, the bar is 26)
-  and three with another seed: a one-cycle later bank handover, a Lambda vz bit that no committed case sets,
-  a credit register without reset that the shared reset keeps at 0, and an SRAM read enable whose data no
-  output uses. Two more with another seed need a reset in mid-traffic, which the pair's bench does not apply.
+- The pair's bench leaves three of its 30 drawn mutants and two of its 20 control mutants alive in the
+  default draw, and two and one with `--seed 7`. None changes a result. Two only delay internal steps, which
+  no port shows at a fixed cycle: the loader's first write after a bank release comes in cycle n + 2 instead
+  of n + 1, and a proton-read grant in the Xi pass makes the pion stream wait for the next group's Lambda
+  lines (124 cycles more over `test=vertex`). The others change no port in any legal stimulus. The west
+  copy's credit-return register and the scheduler's builder-read pipeline lose their resets, but the shared
+  reset holds the credit count while the register clears, and the pipeline empties within four of the eight
+  reset cycles. The Lambda store's SRAM read enable held high during a write, and its one-hot select loaded
+  in every cycle, change only values that the output register never takes. A drained flag that ignores the
+  reads in flight is covered by the flag's other terms, because the last pion slot of a pass always has the
+  one before it in the slot, the skid buffer or the delay line. The builder's pion index, reloaded while it
+  works, reloads the same FIFO entry.
 - Five mutants of the block survive. Four change no port in any bench run: the Lambda store's output register reload, the
   acknowledge toggle's reset by aresetn alone, the divider operand load and the builder's ty clear. The fifth,
   in the pair queue's fill rule, moves only the cycle at which records leave, for which the specification
