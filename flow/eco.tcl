@@ -79,6 +79,48 @@ set touched [signal_nets $changed]
 if {[dict size $touched] > 0} {
   set touched [dict merge $touched [signal_nets [find_srams]]]
 }
+
+# Collect the nets of the markers in a router report. The report of the detailed-route stage names them as they
+# were before that stage renamed the tool-made names, so a name that is not found is looked up renamed.
+proc marker_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  if {![file exists $report]} {
+    return $nets
+  }
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  foreach line [split $text \n] {
+    if {![regexp {^\s*srcs: (.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [split [string trim $sources] " "] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      set name [string range $source 4 end]
+      set net [$block findNet $name]
+      foreach renamed [list [string map {"\\/" _ / _} $name] ${name}_net] {
+        if {$net eq "NULL"} {
+          set net [$block findNet $renamed]
+        }
+      }
+      if {$net eq "NULL"} {
+        error "eco: net $name of a router marker not found"
+      }
+      if {[$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Route the nets of the markers that the detailed-route stage left afresh too.
+set marked [marker_nets $build_dir/reports/6_2_route_drc.rpt]
+puts "eco: [dict size $marked] nets on the markers of the detailed route"
+set touched [dict merge $touched $marked]
 clear_wires $touched
 
 # Route the change globally, and repair the antennas that the detailed routes of the last stage broke, while
