@@ -127,10 +127,20 @@ completeness only. "Not run" means the run did not reach that measurement.
      - 0 after 21 extra iterations
      - not run
      - 32.8% global-route usage, 12.01 m of wire (r10: 28.0%, 10.26 m)
+   * - r13
+     - 46f9b15 (RTL e9a371e)
+     - Detailed route, ECO and GDS, whole sign-off run
+     - -3.016
+     - -70.9
+     - -0.032
+     - 0 after 17 extra iterations
+     - 0 router violations; see record
+     - 56% of a 2,082 x 2,601 um core after global route
 
 The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
 checks, r04 fenced placement (a step back, whose fences were taken out again), r05 the placement of
 the committed flow, r06 the placement with the control paths registered and slews bounded, r07 the first pass to GDS, r08
 the CI placement of the committed flow, r09 the CI placement after the scheduler-to-builder fix, r10 the
 second pass to GDS with its whole sign-off runs, r11 the CI placement on the frozen outline (described in
-the r10 record), and r12 the trial of taller SRAM channels, which was not adopted.
+the r10 record), r12 the trial of taller SRAM channels, which was not adopted, and r13 the third pass to GDS, the first with
+the ECO stage, with its sign-off runs.

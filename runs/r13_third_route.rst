@@ -1,0 +1,181 @@
+Run r13: third pass to GDS, with incremental routes after repair and the ECO stage
+===================================================================================
+
+Run r13 rebuilt the block from synthesis on the frozen outline (2,081.76 x 2,600.64 um core), with the RTL of
+commit e9a371e and the flow of commit 46f9b15, at eight threads and with the detailed router at ten
+(``make droute THREADS=10``). It is the first pass in which the ECO stage runs as part of ``make gds``.
+
+Placement and clock tree
+------------------------
+
+Placement met the goal with -0.20 ns of setup at slow and 48% utilization, as in the CI runs on this outline.
+The tree stage read a longer tree and a larger skew than r10, as r12 did on the same outline. Why the tree
+grew on an outline only 25 um wider and 30 um taller has not been found.
+
+.. code-block:: text
+
+   cts: 197 clock gates split into 1444 further copies
+   cts: 3 repeaters on the 1354 um from the clk pin to clkbuf_0_clk
+   cts: clk insertion delay 3.900 ns, earliest 2.959 ns, skew 0.941 ns, mean 3.577 ns over 16574 pins
+   cts: final: slow  setup WNS -0.655 TNS -11.7  hold WNS 0.000 TNS 0.0
+
+Global route
+------------
+
+With the layer adjustments of r10 (0.3 on Metal3, 0.15 on Metal5) the first global route ended with an
+overflow of 104 after 50 iterations, all of it in horizontal edges at the east and west mouths of the channel
+under the fifth SRAM, where the data of both bank A SRAMs leave. Both layers now keep more of their tracks
+(0.15 and 0.1), and the route then ended with no overflow after 17 iterations, in under four minutes.
+
+Two ways of routing the repair's changes were then run side by side on the same tree database. Routing only
+the changed nets kept the clock and data routes of the first pass. A second route from scratch, timing-driven
+for the worst 10% of nets, read a slightly better setup WNS but a much worse hold, and in r10 the same second
+route had detoured the clock nets (4.73 ns routed insertion delay). The incremental routes were adopted, with
+no overflow left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner unless marked
+     - Before repair
+     - Incremental routes
+     - Route from scratch
+   * - Setup WNS / TNS (ns)
+     - -1.299 / -88.8
+     - -1.368 / -42.6
+     - -1.295 / -32.3
+   * - Hold WNS, slow / fast (ns)
+     - -0.368 / -0.396
+     - 0.000 / -0.093
+     - -0.302 / -0.242
+
+Antenna repair then added diodes and jumpers in six rounds to no violation, and the stage ended at -1.055 ns
+of setup (TNS -44.6), hold 0 at slow and -0.093 ns at fast, with 56% utilization.
+
+Detailed route
+--------------
+
+The detailed router went from 47,198 markers after its first pass to 2 by its 13th iteration (a spacing and a
+short on Metal2 between clock nets and their neighbours), held there for 23 iterations, and ended with none
+after its 36th, in 78 minutes at ten threads. It left 70 nets over the antenna ratio.
+
+.. code-block:: text
+
+   droute: 0 violations left
+   [INFO ANT-0002] Found 70 net violations.
+   Design area 3047447 um^2 56% utilization.
+
+The own clock check on the detailed-routed database and its extraction reads a routed tree that is still too
+long and too skewed, but well inside that of r10, whose second route from scratch had detoured the clock nets.
+
+.. code-block:: text
+
+   clock: clk arrivals 2.776 to 4.196 ns, earliest u_builder/u_multiplier/g_multiply.g_digit[1].partial[18]$_DFFE_PP_/CLK, latest u_bank_b/read_data[119]$_DFF_P_/CLK
+   check: FAIL  insertion delay 4.196 ns, at most 2.7 ns
+   check: FAIL  skew 1.420 ns over clk and aclk, at most 0.6 ns
+
+Five of the six SRAMs are clocked up to 0.339 to 0.727 ns ahead of one of their channel registers, against
+0.3 ns in the floorplan targets.
+
+ECO stage
+---------
+
+The ECO stage ran as part of the flow for the first time on a full pass, at twelve threads
+(``make eco THREADS=12``), in 30 minutes. Its timing now reads parasitics for every net, because the
+detailed-route stage renames the tool-made names before its extraction. It repaired slews, loads and hold,
+added 146 diodes, and routed the 2,821 touched nets among the old wires to no violation in its first attempt.
+
+.. code-block:: text
+
+   eco: before: slow  setup WNS -2.240 TNS -40.3  hold WNS -0.190 TNS -0.9
+   eco: before: fast  setup WNS 0.000 TNS 0.0  hold WNS -0.196 TNS -7.7
+   eco: 363 new or resized cells
+   eco: 146 diodes, 2821 nets routed again
+   eco: incremental route, 0 retries, 0 violations left
+   [INFO ANT-0002] Found 11 net violations.
+   eco: after: slow  setup WNS -2.196 TNS -39.0  hold WNS 0.000 TNS 0.0
+   eco: after: fast  setup WNS 0.000 TNS 0.0  hold WNS -0.027 TNS -0.0
+
+Setup is not repaired after the global-route stage, so the -1.055 ns read on the global routes became
+-2.240 ns on the extraction, and stays there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner unless marked
+     - r10 (no ECO)
+     - r13
+   * - Routed clock insertion delay / skew (ns)
+     - 4.731 / 2.256
+     - 4.196 / 1.420
+   * - Setup WNS on the routed extraction, flow's reading (ns)
+     - -3.966 before the ECO
+     - -2.240 before, -2.196 after the ECO
+   * - Hold WNS, slow / fast (ns)
+     - -0.666 (flow's reading before the ECO)
+     - 0.000 / -0.027
+   * - Nets over the antenna ratio
+     - 29
+     - 11
+   * - Router markers
+     - 0
+     - 0
+
+The final stage and the GDS recipe then read the ECO's database, as the flow intends.
+
+Sign-off of the block
+---------------------
+
+The whole ``signoff run`` of the block (both modes, three corners, ``-j 10 --record``) started on the r13 GDS
+with the sign-off configuration of commit 364ba58. Every group before DRC had its result when this record was
+written:
+
+.. code-block:: text
+
+   OPEN  antenna      0 of 1 items passed, 167 s
+   OPEN  electrical   7 of 19 items passed, 340 s
+   OPEN  slack        39 of 42 items passed, 344 s
+   OPEN  clocks       13 of 16 items passed, 612 s
+   PASS  gatesim      16 of 16 items passed, 651 s
+   PASS  mutants      2 of 2 items passed, 841 s
+   PASS  ir           2 of 2 items passed, 1059 s
+   PASS  lvs          11 of 11 items passed, 1205 s
+
+All other groups before DRC passed. Sign-off reads setup at slow 0.82 ns worse than the ECO stage, whose
+timing does not scale the extracted capacitance to the corner.
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -3.016 ns (at least 0), g_lane[0].u_lane/u_dot_left/product[25]$_DFFE_PP_/Q to g_lane[0].u_lane/dot_product[34]$_DFF_P_/D; 114 of 35399 endpoints miss, by 70.9 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.031951 ns (at least 0), u_bank_b/access_addr[4]$_DFFE_PP_/Q to u_bank_b/u_sram_hi/u_macro/A_ADDR[4]; 1 of 35394 endpoints miss
+   fail port_skew/func/slow_1p08V_125C/clk: 0.69088 ns (at most 0.5), u_loader/skid_data[35]$_DFFE_PP_/CLK at 2.713, mean 3.404; 294 of 507 port registers over
+   fail slew/func/typ_1p20V_25C: 692.37 ps (at most 150), u_bank_b/access_write$_DFF_PN0_/CLK; 10 of 16654 pins over
+
+The 11 antenna nets lie on the routes that the ECO stage made, mostly at its own hold buffers
+(``bank_write_data[14]`` on Metal2 at ``hold33520/A``, ratio 350 against 200). The stage repairs antennas once,
+before its detailed route; the rule is broken again by the routes that follow.
+
+Two-copy test top
+-----------------
+
+The views were written from the r13 final database, one corner in each session, and the pair was built to
+GDS on them (``make views pair``). Its ``signoff run --only`` with every group but DRC and LVS reads:
+
+.. code-block:: text
+
+   OPEN  sdc          17 of 21 items passed, 99 s
+   PASS  mutants      2 of 2 items passed, 480 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL bonito_pair (not signed off): 24 passed; failed: slack; open: sdc, levels; not applicable: frozen, rebuilt, goals, faults; not run: drc, lvs, record
+
+The slack group fails only because its pending row, written for the r10 views, no longer has a miss to
+hold: setup and hold at the pair's ports are met on the r13 views, and the row is removed. The sdc row is the
+``tool:`` row of the port budgets, tried again with signoff 1.6d. The correlation of the views with flat
+timing passes at every corner (``make correlate``), at most 0.022 ns apart.
+
+Not run
+-------
+
+- The pair's DRC: its extra rule sets on the flat GDS of both copies outgrew the machine twice on r10, and a
+  run takes longer than a session.
+- Setup repair after the global-route stage, and a second round of antenna repair in the ECO stage.
