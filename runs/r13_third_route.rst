@@ -126,9 +126,9 @@ The final stage and the GDS recipe then read the ECO's database, as the flow int
 Sign-off of the block
 ---------------------
 
-The whole ``signoff run`` of the block (both modes, three corners, ``-j 10 --record``) started on the r13 GDS
-with the sign-off configuration of commit 364ba58. Every group before DRC had its result when this record was
-written:
+The whole ``signoff run`` of the block (both modes, three corners, ``-j 10 --record``) ran on the r13 GDS with
+the sign-off configuration of commit 364ba58, ended after 77 minutes with DRC last, in SIGNOFF OPEN
+(excerpt in ``runs/r13/signoff_excerpt.txt``):
 
 .. code-block:: text
 
@@ -140,8 +140,12 @@ written:
    PASS  mutants      2 of 2 items passed, 841 s
    PASS  ir           2 of 2 items passed, 1059 s
    PASS  lvs          11 of 11 items passed, 1205 s
+   OPEN  drc          3 of 4 items passed, 4603 s
+           fail rule/NW.b1: 1040 of '5.1.NW.b1 : Min. PWell width between NWell regions (different net) is 1.8 um'
+   SIGNOFF OPEN bonito_hcf (not signed off): 24 passed; open: antenna, drc, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-All other groups before DRC passed. Sign-off reads setup at slow 0.82 ns worse than the ECO stage, whose
+All other groups passed. DRC found the same 1,040 NW.b1 markers inside the SRAM outlines as in r10, and
+nothing else in its main and extra rule sets; ``make check-wells`` finds no well marker on the r13 GDS. Sign-off reads setup at slow 0.82 ns worse than the ECO stage, whose
 timing does not scale the extracted capacitance to the corner.
 
 .. code-block:: text
@@ -159,7 +163,8 @@ Two-copy test top
 -----------------
 
 The views were written from the r13 final database, one corner in each session, and the pair was built to
-GDS on them (``make views pair``). Its ``signoff run --only`` with every group but DRC and LVS reads:
+GDS on them (``make views pair``). Its ``signoff run --only`` with every group but DRC and LVS reads
+(excerpts in ``runs/r13/``):
 
 .. code-block:: text
 
@@ -171,7 +176,16 @@ GDS on them (``make views pair``). Its ``signoff run --only`` with every group b
 The slack group fails only because its pending row, written for the r10 views, no longer has a miss to
 hold: setup and hold at the pair's ports are met on the r13 views, and the row is removed. The sdc row is the
 ``tool:`` row of the port budgets, tried again with signoff 1.6d. The correlation of the views with flat
-timing passes at every corner (``make correlate``), at most 0.022 ns apart.
+timing passes at every corner (``make correlate``), at most 0.022 ns apart. After the block's run, LVS and
+levels were run on their own: LVS passes 10 of 11 items and cannot take the block inside as clean, because the
+block's run is OPEN on its DRC, and levels waits for the same.
+
+Own checks
+----------
+
+On the r13 final database and GDS, ``make scan-shift``, ``make check-floorplan`` and ``make check-wells``
+pass. ``make reset-x`` fails on the routed netlist, because scan_out stays unknown after reset where a chain
+ends on a flop without reset (``scan_out=xxx01xxx``), a weakness listed in the README.
 
 Not run
 -------

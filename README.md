@@ -14,17 +14,18 @@ TopMetal1 supply pins running north to south, the two lanes in the band below th
 
 **Status: not signed off. RTL frozen at commit e9a371e.** The block has been routed to GDS three times (r07,
 r10, r13). Run r13 (flow of commit 46f9b15) is the first full pass with the ECO stage, rebuilt from synthesis.
-Its whole `signoff run` had, at the time of writing, passed function, coverage, mutants, equivalence,
-crossings, the grid, IR drop, power, routing, LVS and gate-level simulation, and left open setup (-3.02 ns
-at slow, 114 endpoints), hold (-0.032 ns at fast, one SRAM address), slews and read-data loads, port register
-skew and clock slew on ten pins, and 11 antenna nets. Its DRC was still running. In r10, DRC passed its main
-and extra rule sets and failed only on NW.b1 markers inside the kit's SRAMs, which the check strips of their
-taps, so that item is a `tool:` row and the project's own well-rule check stands in.
+Its whole `signoff run` (sign-off configuration of commit 364ba58) ended in SIGNOFF OPEN: every failure is on
+the pending list. It passes function, coverage, mutants, equivalence, crossings, the grid, IR drop, power,
+routing, LVS and gate-level simulation. Open are setup (-3.02 ns at slow, 114 endpoints), hold (-0.032 ns at
+fast, one SRAM address), slews and read-data loads, port register skew and clock slew on ten pins, 11 antenna
+nets, and DRC. DRC passes its main and extra rule sets and fails only on the NW.b1 markers inside the kit's
+SRAMs, which the check strips of their taps, as in r10, so that item is a `tool:` row and the project's own
+well-rule check stands in (no marker on the r13 GDS).
 
-The two-copy test top was built to GDS on the r13 views. Every group but DRC and LVS was run (`signoff run
---only`), and all pass but the port budgets that `signoff` cannot read for a top without registers (a `tool:`
-row) and levels, which waits for a whole block run without failures. Setup and hold at its ports are now
-met. Its DRC with the kit's extra rule sets on the flat GDS of both copies needs more memory and time than a
+The two-copy test top was built to GDS on the r13 views. Every group but DRC was run (`signoff run --only`),
+and all pass but the port budgets that `signoff` cannot read for a top without registers (a `tool:`
+row), and LVS and levels, which wait for a whole block run without failures. Setup and hold at its ports are
+now met. Its DRC with the kit's extra rule sets on the flat GDS of both copies needs more memory and time than a
 session on this machine gives (the out-of-memory killer ended a deck process in both attempts on r10), so the
 pair's whole run still has no verdict.
 
@@ -42,7 +43,7 @@ Each figure names its run and commit; the runs are described in `runs/`.
 | Placed setup WNS / TNS, `func`, slow corner, 5% OCV, 0.21 ns uncertainty | within 5% of the period (-0.36 ns) | -0.063 ns / -0.21 ns on the sized outline; -0.232 ns / -1.58 ns on the frozen outline; -0.20 ns / -0.22 ns in r13 | r09 (CI), commit 10e75ee; r11 (CI), commit 59ffd9b; r13, commit 46f9b15 |
 | Placed utilization | 56% planned | 49.43% (r09); 48.27% on the frozen outline (r11); 48% (r13) | r09, r11, r13 |
 | Core aspect (height / width) | 1.25 | 1.2493 (2,081.76 x 2,600.64 um, frozen) | commit 59ffd9b |
-| Standard-cell area after routing | fixes the outline at 56% | 2,560,435 um2 (57% with the SRAMs on the r10 core) | r10 |
+| Standard-cell area after routing | fixes the outline at 56% | 2,560,435 um2 in r10, which froze the outline; 2,580,360 um2 in r13 | r10, r13 sign-off |
 | Clock insertion delay / skew, slow corner, tree stage | at most 2.7 ns / 0.6 ns | 3.900 ns / 0.941 ns (missed; r10: 3.373 ns / 0.542 ns) | r13, tree stage log |
 | Clock insertion delay / skew, slow corner, routed and extracted | at most 2.7 ns / 0.6 ns | 4.196 ns / 1.420 ns (missed; r10: 4.731 ns / 2.256 ns) | r13, own clock check on the detailed-routed database |
 | Routed setup WNS, `func`, slow corner, extracted | 0 ns | -3.016 ns, 114 endpoints (missed; r10: -5.034 ns) | r13 sign-off |
@@ -50,8 +51,8 @@ Each figure names its run and commit; the runs are described in `runs/`.
 | Global-route overflow / router violations / antenna nets | 0 / 0 / 0 | 0 / 0 / 11 (missed; r10: 29) | r13 sign-off |
 | Static IR drop, inside the macro | at most 2% a rail | passed | r13 sign-off |
 | LVS of the GDS | clean | passed | r13 sign-off |
-| DRC of the GDS, the kit's main and extra rules | clean | 1,040 NW.b1 markers, all inside the SRAM outlines (tool row); others clean | r10 sign-off |
-| Well rules of the kit's deck on the streamed GDS with the SRAM layouts | no marker | none | own check `make check-wells`, commit 379c2d4, on r10 |
+| DRC of the GDS, the kit's main and extra rules | clean | 1,040 NW.b1 markers, all inside the SRAM outlines (tool row); others clean | r13 sign-off (r10 the same) |
+| Well rules of the kit's deck on the streamed GDS with the SRAM layouts | no marker | none | own check `make check-wells` on r13 (and r10) |
 | Gate-level simulation of the routed netlist | all runs pass | passed (sign-off's runs) | r13 sign-off |
 | Chain slack, views against flat timing of `bonito_pair` | within 0.214 ns | +0.022 ns setup and -0.001 ns hold at slow, at most 0.012 ns at typical and fast | own correlation script (`make correlate`) on the r13 views |
 | Port slack of `bonito_pair` on the views, all modes and corners | 0 ns | met | r13 views, `signoff run --only`, all groups but drc and lvs |
@@ -120,7 +121,8 @@ Known weaknesses, not yet fixed:
   in the pair queue's fill rule, moves only the cycle at which records leave, for which the specification
   sets no bound.
 - The four-state reset simulation applies both resets together only. On the stitched netlist, scan_out is
-  unknown after reset where a chain ends on a flop without reset.
+  unknown after reset where a chain ends on a flop without reset, so `make reset-x` fails on the r13 routed
+  netlist (`scan_out=xxx01xxx` in all 200 cycles). The scan shift and floorplan checks pass on r13.
 - Icarus cannot read the register block's array parameters, so the four-state check reads the RTL through
   Yosys (elaborated, not optimized), which is more pessimistic about unknowns than RTL simulation.
 - The RTL's simulation checks wait for each unit's reset. If the three core-reset delay registers start as
