@@ -136,6 +136,15 @@ completeness only. "Not run" means the run did not reach that measurement.
      - 0 after 17 extra iterations
      - 0 router violations; see record
      - 56% of a 2,082 x 2,601 um core after global route
+   * - r14
+     - patch on d924dc7, on the r13 detailed route
+     - Trial of setup repair by resizing in the ECO stage; detailed route stopped
+     - -1.101 on the old wires (-3.066 before)
+     - -7.9 on the old wires
+     - 0.000 on the old wires
+     - not applicable
+     - did not converge (110,470 markers in the first iteration)
+     - 796 new or resized cells
 
 The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
 checks, r04 fenced placement (a step back, whose fences were taken out again), r05 the placement of
@@ -143,4 +152,5 @@ the committed flow, r06 the placement with the control paths registered and slew
 the CI placement of the committed flow, r09 the CI placement after the scheduler-to-builder fix, r10 the
 second pass to GDS with its whole sign-off runs, r11 the CI placement on the frozen outline (described in
 the r10 record), r12 the trial of taller SRAM channels, which was not adopted, and r13 the third pass to GDS, the first with
-the ECO stage, with its sign-off runs.
+the ECO stage, with its sign-off runs and the pair's stopped whole runs, and r14 the trial of setup repair by
+resizing in the ECO stage, which was not adopted.

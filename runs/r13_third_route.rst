@@ -180,6 +180,26 @@ timing passes at every corner (``make correlate``), at most 0.022 ns apart. Afte
 levels were run on their own: LVS passes 10 of 11 items and cannot take the block inside as clean, because the
 block's run is OPEN on its DRC, and levels waits for the same.
 
+Whole run of the two-copy top
+-----------------------------
+
+Three whole runs of the pair (``signoff run signoff/bonito_pair.toml --record``) were started on the r13 views
+in the next session, and each was stopped in DRC; none reached a verdict, and ``runs/signoff.csv`` has no row
+for the pair. The pair has fewer than 10,000 cells of its own, so the kit's extra rule sets run on its flat GDS
+whatever ``decks.extra_rules`` says (sign-off's note), and each part of them runs in one thread.
+
+- ``-j 8``: the extra rules ran in six parts beside the main rules. After 16 minutes the out-of-memory killer
+  ended one part at 20.1 GB, while two side probes of about 3 GB each ran on the block's database.
+- ``-j 2``: the extra rules ran as one deck (20 GB after 33 minutes). On the block its parts add up to about 183
+  minutes, so this one deck would have taken longer than the session.
+- ``-j 3``: three parts at a time, using up to 43 GB of the 47 GB. After 45 minutes the part that took 12 minutes
+  on the block had not ended, at least 3.7 times slower on the pair. At that ratio the largest part (68 minutes
+  on the block, 21 GB on the pair) would need over four hours, and all parts at three a time more than the
+  session had left, so the run was stopped.
+
+The other groups that ended before the stops (all but levels, record and DRC in the first run) passed, but
+sdc and LVS, which were open on their pending rows as in the ``--only`` runs above.
+
 Own checks
 ----------
 
@@ -190,6 +210,6 @@ ends on a flop without reset (``scan_out=xxx01xxx``), a weakness listed in the R
 Not run
 -------
 
-- The pair's DRC: its extra rule sets on the flat GDS of both copies outgrew the machine twice on r10, and a
-  run takes longer than a session.
+- The pair's DRC: its extra rule sets on the flat GDS of both copies outgrew the machine twice on r10, and on
+  r13 a run with three parts at a time would have taken longer than a session (see above).
 - Setup repair after the global-route stage, and a second round of antenna repair in the ECO stage.

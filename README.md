@@ -26,8 +26,9 @@ The two-copy test top was built to GDS on the r13 views. Every group but DRC was
 and all pass but the port budgets that `signoff` cannot read for a top without registers (a `tool:`
 row), and LVS and levels, which wait for a whole block run without failures. Setup and hold at its ports are
 now met. Its DRC with the kit's extra rule sets on the flat GDS of both copies needs more memory and time than a
-session on this machine gives (the out-of-memory killer ended a deck process in both attempts on r10), so the
-pair's whole run still has no verdict.
+session on this machine gives (the out-of-memory killer ended a deck process in both attempts on r10 and in the
+first of three on r13; the third ran three parts at a time in 43 GB, at least 3.7 times slower than on the
+block), so the pair's whole run still has no verdict.
 
 ## Targets and results
 
@@ -85,14 +86,18 @@ Open (each is listed with its figure in `signoff/pending`):
 - Timing and design rules of the routed block in r13: setup -3.02 ns at slow (114 endpoints, worst in a lane's
   dot product), hold -0.032 ns at one SRAM address, slews and read-data loads over their limits, and 11
   antenna nets that the ECO's own routes broke again. The flow repairs setup only at global route, where r13
-  read -1.06 ns, and the ECO stage runs one round of antenna repair.
+  read -1.06 ns, and the ECO stage runs one round of antenna repair. The worst paths lie in lane 0, whose nets
+  the global router turns up to 270 um aside around the crowded band under the SRAM column (run r14 record).
+  Resizing on the routed database took the setup reading from -3.07 ns to -1.10 ns on the old wires in the r14
+  trial, but its detailed route in that band did not converge, so the trial was not adopted.
 - Clock insertion delay (3.90 ns at the tree stage, 4.20 ns routed) and routed skew (1.42 ns); 294 port
   registers more than 0.5 ns from the mean clock arrival, and clock slew over 150 ps on ten register pins at
   typical.
 - DRC of the block reads NW.b1 markers inside the kit's SRAMs, which the check strips of their taps (a `tool:`
   row). Because of that failure, the pair's LVS cannot take the block as clean.
 - The pair's whole run has no verdict, because its DRC with the kit's extra rule sets needs more memory and
-  time than a session on this machine gives (about five times the block's time for each set). Its LVS and
+  time than a session on this machine gives (at least 3.7 times the block's time for each part, about four
+  hours for the largest part, three parts at a time in up to 43 GB; see the r13 record). Its LVS and
   levels wait for a block run without failures.
 - The locked size limit states 66,000 planned cells against the specification's corrected 100,000 (see
   *Bonito-HCF specification*, Sizing).
@@ -134,6 +139,9 @@ Known weaknesses, not yet fixed:
   1.12 at the slow corner. The ECO stage read -2.20 ns of setup where sign-off read -3.02 ns.
 - The ECO stage repairs no setup, and its routes can break antenna rules that its one round of antenna
   repair had cleared (11 nets in r13, most of them at its own hold buffers).
+- Lane 0 is placed in the band under the SRAM column, where the SRAMs' data buses cross on Metal5. Its nets
+  detour there (one 150 um connection of the worst path is routed over about 790 um, as its global-route guides
+  already show), and the detailed router could not route a resizing ECO there (r14).
 
 ## Tools
 
