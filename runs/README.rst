@@ -145,6 +145,15 @@ completeness only. "Not run" means the run did not reach that measurement.
      - not applicable
      - did not converge (110,470 markers in the first iteration)
      - 796 new or resized cells
+   * - r15
+     - patch on fe67dcd (placement), from the r13 power grid
+     - Trial of the lanes hung lower; first global route, before repair
+     - -1.640 (r13 -1.299 by the same probe)
+     - -120.1
+     - -0.398 (fast)
+     - 0 (no congestion report)
+     - not run
+     - 48% placed utilization
 
 The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
 checks, r04 fenced placement (a step back, whose fences were taken out again), r05 the placement of
@@ -152,5 +161,5 @@ the committed flow, r06 the placement with the control paths registered and slew
 the CI placement of the committed flow, r09 the CI placement after the scheduler-to-builder fix, r10 the
 second pass to GDS with its whole sign-off runs, r11 the CI placement on the frozen outline (described in
 the r10 record), r12 the trial of taller SRAM channels, which was not adopted, and r13 the third pass to GDS, the first with
-the ECO stage, with its sign-off runs and the pair's stopped whole runs, and r14 the trial of setup repair by
-resizing in the ECO stage, which was not adopted.
+the ECO stage, with its sign-off runs and the pair's stopped whole runs, r14 the trial of setup repair by
+resizing in the ECO stage and r15 the trial of the lanes hung lower, neither adopted.

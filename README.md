@@ -89,7 +89,10 @@ Open (each is listed with its figure in `signoff/pending`):
   read -1.06 ns, and the ECO stage runs one round of antenna repair. The worst paths lie in lane 0, whose nets
   the global router turns up to 270 um aside around the crowded band under the SRAM column (run r14 record).
   Resizing on the routed database took the setup reading from -3.07 ns to -1.10 ns on the old wires in the r14
-  trial, but its detailed route in that band did not converge, so the trial was not adopted.
+  trial, but its detailed route in that band did not converge, so the trial was not adopted. Hanging the lanes
+  60 um lower (r15) removed the detours but not the miss at global route (-1.64 ns against -1.30 ns): the worst
+  lane 0 paths are the multiplier's final addition, mapped as a 30-gate carry chain of single-drive gates, which
+  points to synthesis as the next change.
 - Clock insertion delay (3.90 ns at the tree stage, 4.20 ns routed) and routed skew (1.42 ns); 294 port
   registers more than 0.5 ns from the mean clock arrival, and clock slew over 150 ps on ten register pins at
   typical.
