@@ -154,6 +154,15 @@ completeness only. "Not run" means the run did not reach that measurement.
      - 0 (no congestion report)
      - not run
      - 48% placed utilization
+   * - r16
+     - fe67dcd, lane multiplier alone
+     - Synthesis and timing of one multiplier without wires
+     - +4.04 (2.89 ns worst register-to-register path, 26 gates)
+     - 0
+     - not run
+     - not applicable
+     - not applicable
+     - 33,884 um\ :sup:`2` of cells
 
 The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
 checks, r04 fenced placement (a step back, whose fences were taken out again), r05 the placement of
@@ -162,4 +171,5 @@ the CI placement of the committed flow, r09 the CI placement after the scheduler
 second pass to GDS with its whole sign-off runs, r11 the CI placement on the frozen outline (described in
 the r10 record), r12 the trial of taller SRAM channels, which was not adopted, and r13 the third pass to GDS, the first with
 the ECO stage, with its sign-off runs and the pair's stopped whole runs, r14 the trial of setup repair by
-resizing in the ECO stage and r15 the trial of the lanes hung lower, neither adopted.
+resizing in the ECO stage, r15 the trial of the lanes hung lower, neither adopted,
+and r16 the lane multiplier synthesized and timed alone (described in the r15 record).

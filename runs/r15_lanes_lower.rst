@@ -57,10 +57,16 @@ tree stage's placement estimate (its -0.655 ns equals the tree stage's final rea
 ``u_dot_right/low_sum[13]`` to ``u_dot_right/product[33]`` through 30 gates, 6.70 ns of data path at slow,
 nearly all of them single-drive NOR, NAND and AOI gates chained bit by bit, the shape of a ripple carry. That is
 the product's final addition, ``low_sum + (high_sum << HIGH_SHIFT)`` in *bonito_multiplier*. Lane 1's worst
-path has another start, in the scheduler, so the same adder there happens to be placed and sized better. The
-flow's synthesis asks for Kogge-Stone carry logic by default, but the mapped netlist shows a chain; whether
-the area-oriented ABC script (``ABC_AREA = 1``) folds it back has not been checked. The next change for lane 0
-belongs to synthesis, not to placement or the ECO stage.
+path has another start, in the scheduler, so the same adder there happens to be placed and sized better.
+
+Run r16 (``runs/r16/multiplier.sh``) synthesized the same multiplier alone, with a short version of the flow's
+synthesis (its Kogge-Stone carry map and ABC area script, no constraints), and timed it at slow without wires:
+its worst register-to-register path has 26 gates and 2.89 ns (33,884 um2). The logic itself is therefore not too
+deep for the period; the placed multiplier spreads over some 200 um, and its single-drive gates then drive long
+nets, which takes this path to 6.70 ns before routing, and sign-off's worst path, from ``u_dot_left``'s product
+into the lane's dot product, to 9.35 ns. The candidates for the next change are timing-driven placement (off
+since it stopped in the resizer, RSZ-2008), tighter clusters for each multiplier, or a register inside the final
+addition (an RTL change, which the frozen RTL allows with this report as its reason). None was tried.
 
 Not run
 -------

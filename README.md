@@ -91,8 +91,10 @@ Open (each is listed with its figure in `signoff/pending`):
   Resizing on the routed database took the setup reading from -3.07 ns to -1.10 ns on the old wires in the r14
   trial, but its detailed route in that band did not converge, so the trial was not adopted. Hanging the lanes
   60 um lower (r15) removed the detours but not the miss at global route (-1.64 ns against -1.30 ns): the worst
-  lane 0 paths are the multiplier's final addition, mapped as a 30-gate carry chain of single-drive gates, which
-  points to synthesis as the next change.
+  lane 0 paths are the multiplier's final addition, 30 gates and 6.7 ns after placement, where the whole
+  multiplier synthesized alone times at 2.9 ns without wires (r16): the loss is in the placed wires of
+  single-drive gates, and timing-driven placement, tighter multiplier clusters or a register in that addition
+  are the candidates.
 - Clock insertion delay (3.90 ns at the tree stage, 4.20 ns routed) and routed skew (1.42 ns); 294 port
   registers more than 0.5 ns from the mean clock arrival, and clock slew over 150 ps on ten register pins at
   typical.
