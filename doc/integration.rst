@@ -57,6 +57,15 @@ figures of paths through an SRAM rest on that view. ``make views VIEW_DB=...`` w
 database while the block is being built, and their figures are then estimates. Check the line of each view
 log that counts the drivers without full parasitics: it must be zero for a view from the routed block.
 
+Transistor-level netlists
+-------------------------
+
+``make views`` also writes the macro's CDL netlist, ``bonito_hcf.cdl``, for your layout-versus-schematic run.
+Its subcircuit ``bonito_hcf`` instantiates the kit's standard cells, whose subcircuits your deck takes from the
+kit's cell netlist, and the kit's SRAMs, whose netlists the file names with ``.INCLUDE`` at their place in the
+kit. Fill cells carry no devices and are left out. ``bonito_hcf.blackbox.cdl`` is the same netlist with each
+SRAM declared by its pins only, for a comparison that treats the SRAMs as black boxes.
+
 Two-copy test top
 -----------------
 

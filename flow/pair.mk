@@ -9,7 +9,8 @@ THREADS ?= 4
 
 .PHONY: views
 views: $(VIEW_LIBS) $(VIEWS_DIR)/bonito_hcf.lef $(VIEWS_DIR)/bonito_hcf.v $(VIEWS_DIR)/bonito_hcf.sdc \
-	$(VIEWS_DIR)/bonito_hcf.shift.sdc $(VIEWS_DIR)/bonito_hcf.gds
+	$(VIEWS_DIR)/bonito_hcf.shift.sdc $(VIEWS_DIR)/bonito_hcf.gds $(VIEWS_DIR)/bonito_hcf.cdl \
+	$(VIEWS_DIR)/bonito_hcf.blackbox.cdl
 
 $(VIEWS_DIR)/bonito_hcf.%.lib: $(VIEW_DB) flow/views.tcl flow/parasitics.tcl constraints/bonito_hcf.views.sdc
 	@mkdir -p $(VIEWS_DIR)
@@ -28,6 +29,12 @@ $(VIEWS_DIR)/bonito_hcf.shift.sdc: constraints/bonito_hcf.shift.sdc
 $(VIEWS_DIR)/bonito_hcf.gds: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# transistor-level netlists of the final database: with the kit's SRAM netlists by reference, and with the SRAMs
+# as black boxes for the two-copy top's sign-off
+$(VIEWS_DIR)/bonito_hcf.cdl $(VIEWS_DIR)/bonito_hcf.blackbox.cdl &: $(VIEW_DB) flow/cdl.tcl
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_DB=$(VIEW_DB) CDL_OUT=$(VIEWS_DIR)/bonito_hcf.cdl $(OPENROAD) flow/cdl.tcl 2>&1 | tee $(VIEWS_DIR)/cdl.log
 
 # two-copy test top
 PAIR_DIR ?= build/bonito_pair
