@@ -163,6 +163,15 @@ completeness only. "Not run" means the run did not reach that measurement.
      - not applicable
      - not applicable
      - 33,884 um\ :sup:`2` of cells
+   * - r17
+     - patch on 92796b5 (placement, trial d), from the r13 power grid
+     - Trials of timing-driven global placement; tree stage
+     - -1.372 at the tree stage's end (r13 -0.655); -0.08 after placement (r13 -0.20)
+     - -35.2 at the tree stage's end (r13 -11.7)
+     - -0.216 (fast)
+     - not run
+     - not run
+     - 50% placed utilization (2,692,358 um\ :sup:`2`)
 
 The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
 checks, r04 fenced placement (a step back, whose fences were taken out again), r05 the placement of
@@ -172,4 +181,5 @@ second pass to GDS with its whole sign-off runs, r11 the CI placement on the fro
 the r10 record), r12 the trial of taller SRAM channels, which was not adopted, and r13 the third pass to GDS, the first with
 the ECO stage, with its sign-off runs and the pair's stopped whole runs, r14 the trial of setup repair by
 resizing in the ECO stage, r15 the trial of the lanes hung lower, neither adopted,
-and r16 the lane multiplier synthesized and timed alone (described in the r15 record).
+r16 the lane multiplier synthesized and timed alone (described in the r15 record), and r17 the trials of
+timing-driven global placement, not adopted.

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Bonito-HCF run r16 record: the lane multiplier (17 x 17, signed, as u_dot_right) synthesized alone with the
 # flow's ABC area script, and its worst register-to-register path at the slow corner without wires.
-# bash runs/r16/multiplier.sh OUT_DIR, from the project's root. Needs FLOW_HOME.
+# bash runs/r16/multiplier.sh OUT_DIR, from the project's root. Needs FLOW_HOME. ABC_SCRIPT=abc_speed takes the
+# flow's speed script instead (run r17).
 set -euo pipefail
 out=${1:?usage: multiplier.sh OUT_DIR}
 mkdir -p "$out"
@@ -14,7 +15,7 @@ opt -purge
 techmap
 opt -purge
 dfflibmap -liberty $lib
-abc -script $FLOW_HOME/scripts/abc_area.script -liberty $lib
+abc -script $FLOW_HOME/scripts/${ABC_SCRIPT:-abc_area}.script -liberty $lib
 opt_clean -purge
 stat -liberty $lib
 write_verilog -noattr -noexpr $out/multiplier.v
