@@ -200,6 +200,80 @@ whatever ``decks.extra_rules`` says (sign-off's note), and each part of them run
 The other groups that ended before the stops (all but levels, record and DRC in the first run) passed, but
 sdc and LVS, which were open on their pending rows as in the ``--only`` runs above.
 
+A fourth whole run (``-j 3 --record``, configuration of commit 92796b5) ran to its verdict in 4 hours 3
+minutes: **SIGNOFF FAIL**, 25 groups passed, failed only record (whose
+pending row it had made stale by recording ``runs/signoff.csv``), open drc, lvs, sdc and levels
+(``runs/r13/signoff_pair_whole_excerpt.txt``). The groups other than DRC read as in the ``--only`` runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DRC part
+     - Rules
+     - Pair (s)
+     - Block (s)
+     - Ratio
+   * - extra0
+     - maximal set (front and back end)
+     - ended by the out-of-memory killer after about 9,900 s, at 20.3 GB
+     - 3,985
+     - over 2.5
+   * - extra1
+     - LU.a
+     - 3,725
+     - 648
+     - 5.7
+   * - extra2
+     - LU.d
+     - 4,619
+     - 1,454
+     - 3.2
+   * - extra3
+     - LU.d1
+     - 4,799
+     - 1,542
+     - 3.1
+   * - extra4
+     - LU.c, LU.c1
+     - 5,205
+     - 2,134
+     - 2.4
+   * - extra5
+     - metal slots, fill and via rules
+     - 3,760
+     - 903
+     - 4.2
+   * - front, back, wells
+     - main rules, in tiles
+     - 2,718, 2,237, 947
+     - run in the block's whole run
+     -
+
+When extra0 was ended, extra5 and extra3 held 14.0 and 10.7 GB, and the three deck processes with sign-off's
+own held 46.7 GB of the 47 GB, with no other large process running (the r17 placement trials ran beside the
+run at other times). Three parts at a time thus outgrow the machine on their own, and at ``-j 2`` these rules run
+as one deck, longer than a session. The five
+parts that ended and the front-end and well tables report no marker. The well table finds no NW.b1 marker on the
+pair, whose GDS holds the block's layout with the kit's SRAMs inside it: the markers of the block's own run
+appear only where that check takes the SRAMs as black boxes (its ``tool:`` row). The back-end table marks
+12,288 metal1_pin_Offgrid edges, 6,144 in each copy, all inside the SRAM outlines. Each of the kit's two SRAM
+layouts has 256 of its Metal1 pin shapes off the 5 nm grid (``runs/r13/sram_offgrid.py`` on the kit's GDS), four edges
+each on six SRAMs a copy. The run's DRC items name no rule, only the deck run's error; the block's
+own run, which takes the SRAMs as black boxes, shows none.
+
+Pair LVS against the macro's CDL netlist
+----------------------------------------
+
+LVS of the pair takes the block as clean only after a block run in which drc and lvs passed, or from its
+SPICE netlist. ``make views`` now writes the macro's CDL netlists (``flow/cdl.tcl``), and two ``--only lvs``
+runs of the pair named them as the macro's ``netlist`` in a trial configuration:
+
+- With the kit's SRAM netlists included, the check stopped at once: those netlists join bit lines through
+  ``lvsres`` marker resistors, which it reads as ideal elements that no layout can match.
+- With the SRAMs as black boxes, the check flattened the macro into a 4.6 GB GDS for Magic, which had not
+  finished reading it after 26 minutes. The run was stopped to keep memory for the whole run above, so the
+  configuration does not name the netlist.
+
 Own checks
 ----------
 
@@ -210,6 +284,6 @@ ends on a flop without reset (``scan_out=xxx01xxx``), a weakness listed in the R
 Not run
 -------
 
-- The pair's DRC: its extra rule sets on the flat GDS of both copies outgrew the machine twice on r10, and on
-  r13 a run with three parts at a time would have taken longer than a session (see above).
+- The pair's DRC to the end: its extra rule sets on the flat GDS of both copies outgrew the machine twice on
+  r10 and again in the fourth whole run on r13, where the largest part was ended (see above).
 - Setup repair after the global-route stage, and a second round of antenna repair in the ECO stage.

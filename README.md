@@ -22,13 +22,14 @@ nets, and DRC. DRC passes its main and extra rule sets and fails only on the NW.
 SRAMs, which the check strips of their taps, as in r10, so that item is a `tool:` row and the project's own
 well-rule check stands in (no marker on the r13 GDS).
 
-The two-copy test top was built to GDS on the r13 views. Every group but DRC was run (`signoff run --only`),
-and all pass but the port budgets that `signoff` cannot read for a top without registers (a `tool:`
-row), and LVS and levels, which wait for a whole block run without failures. Setup and hold at its ports are
-now met. Its DRC with the kit's extra rule sets on the flat GDS of both copies needs more memory and time than a
-session on this machine gives (the out-of-memory killer ended a deck process in both attempts on r10 and in the
-first of three on r13; the third ran three parts at a time in 43 GB, at least 3.7 times slower than on the
-block), so the pair's whole run still has no verdict.
+The two-copy test top was built to GDS on the r13 views, and its whole `signoff run` (configuration of commit
+92796b5) reached a verdict: SIGNOFF FAIL, with 25 groups passed. Record failed only because its pending row was
+stale once the run recorded the pair's figures (the row is now removed), and drc, lvs, sdc and levels are open.
+The largest part of the kit's extra DRC rules, which run on the pair's flat GDS whatever its size, was ended by
+the out-of-memory killer at 20 GB: three parts at a time need more than the machine's 47 GB, and two at a time
+take longer than a session. The five other parts and the main rules report no marker that the run counts. LVS
+and levels wait for a whole block run without failures; the sdc item is a `tool:` row for a top without
+registers. Setup and hold at the pair's ports are met.
 
 ## Targets and results
 
@@ -56,7 +57,8 @@ Each figure names its run and commit; the runs are described in `runs/`.
 | Well rules of the kit's deck on the streamed GDS with the SRAM layouts | no marker | none | own check `make check-wells` on r13 (and r10) |
 | Gate-level simulation of the routed netlist | all runs pass | passed (sign-off's runs) | r13 sign-off |
 | Chain slack, views against flat timing of `bonito_pair` | within 0.214 ns | +0.022 ns setup and -0.001 ns hold at slow, at most 0.012 ns at typical and fast | own correlation script (`make correlate`) on the r13 views |
-| Port slack of `bonito_pair` on the views, all modes and corners | 0 ns | met | r13 views, `signoff run --only`, all groups but drc and lvs |
+| Port slack of `bonito_pair` on the views, all modes and corners | 0 ns | met | r13 views, whole `signoff run` of the pair, commit 92796b5 |
+| Whole sign-off run of `bonito_pair` | SIGNOFF PASS | SIGNOFF FAIL: 25 groups passed; record failed on a stale pending row; drc (a deck part ended for want of memory), lvs, sdc (`tool:`) and levels open | r13 views, commit 92796b5 (`runs/r13/signoff_pair_whole_excerpt.txt`) |
 | Mutants caught, all modules / control | 85% / 70% | passed | r13 sign-off, and CI of commit 364ba58 |
 | Mutants caught by the two-copy bench, all modules / control | 85% / 70% | passed; 27 of 30 (90%) / 18 of 20 in the default draw, 28 of 30 / 19 of 20 with `--seed 7` | `signoff run --only`, commit 364ba58 |
 | Line and branch coverage | 90% | passed | r13 sign-off |
@@ -76,7 +78,8 @@ Closed:
   ran as part of the flow in r13 and routed its changes to no violation.
 - The outline, frozen from the routed area of r10 (2,081.76 x 2,600.64 um).
 - The two-copy test top `bonito_pair` (RTL, testbench, flow to GDS on routed views, sign-off configuration),
-  the view scripts (`make views`), flat timing and the correlation script.
+  the view scripts (`make views`, with the macro's CDL netlists), flat timing and the correlation script, and
+  the pair's first whole sign-off run to a verdict.
 - The project's own checks: four-state reset simulation (`make reset-x`), scan shift through every traced
   chain (`make scan-shift`), clock insertion and skew (`make check-clock`), floorplan and scan targets
   (`make check-floorplan`), and the kit's well rules on the streamed GDS (`make check-wells`), which stands
@@ -93,24 +96,30 @@ Open (each is listed with its figure in `signoff/pending`):
   60 um lower (r15) removed the detours but not the miss at global route (-1.64 ns against -1.30 ns): the worst
   lane 0 paths are the multiplier's final addition, 30 gates and 6.7 ns after placement, where the whole
   multiplier synthesized alone times at 2.9 ns without wires (r16): the loss is in the placed wires of
-  single-drive gates, and timing-driven placement, tighter multiplier clusters or a register in that addition
-  are the candidates.
+  single-drive gates. Timing-driven placement (r17) read -0.08 ns after placement but -1.37 ns at the tree
+  stage's end, against -0.66 ns for r13, and was not adopted; tighter multiplier clusters or a register in that
+  addition remain the candidates.
 - Clock insertion delay (3.90 ns at the tree stage, 4.20 ns routed) and routed skew (1.42 ns); 294 port
   registers more than 0.5 ns from the mean clock arrival, and clock slew over 150 ps on ten register pins at
   typical.
 - DRC of the block reads NW.b1 markers inside the kit's SRAMs, which the check strips of their taps (a `tool:`
-  row). Because of that failure, the pair's LVS cannot take the block as clean.
-- The pair's whole run has no verdict, because its DRC with the kit's extra rule sets needs more memory and
-  time than a session on this machine gives (at least 3.7 times the block's time for each part, about four
-  hours for the largest part, three parts at a time in up to 43 GB; see the r13 record). Its LVS and
-  levels wait for a block run without failures.
+  row). The same well rules on the pair's GDS, where the block's layout holds the SRAMs, read no NW.b1 marker.
+  Because of the block's failure, the pair's LVS cannot take the block as clean.
+- The pair's DRC did not run to the end. The kit's extra rule sets run on its flat GDS in six parts; three at a
+  time held 46.7 GB of the 47 GB machine when the largest part was ended (r13 record, fourth whole run), and at
+  two at a time they run as one deck, longer than a session. The back-end rules mark 12,288 Metal1 pin edges off
+  the 5 nm grid, all on the kit's SRAM pin shapes inside each copy, which the run did not count because its deck
+  run ended in error. The pair's LVS and levels wait for a block run without failures; given the macro's CDL
+  netlist instead, the LVS check flattens the macro into a 4.6 GB GDS that Magic had not read after 26 minutes.
 - The locked size limit states 66,000 planned cells against the specification's corrected 100,000 (see
   *Bonito-HCF specification*, Sizing).
 
 Known weaknesses, not yet fixed:
 - Flip-flops without a reset take a tie cell each on their reset pin (15,491 tie cells).
 - Timing-driven global placement is off. It stopped in the resizer (RSZ-2008) before r06 and gave a worse WNS
-  (-1.27 ns) in a trial on the r05 netlist.
+  (-1.27 ns) in a trial on the r05 netlist. With OpenROAD 26Q2 it runs, but in r17 it left the tree stage 0.7 ns
+  worse than r13, and it needs the flow's bar on the smallest buffers before global placement and lane fences at
+  least 12 um from the core's side edges to legalize.
 - Placement results move by up to 0.3 ns of WNS between runs at four and eight threads; the flow pins eight.
   The detailed router of r10 and r13 ran at ten threads (`make droute THREADS=10`), and the ECO stage of r13
   at twelve (`make eco THREADS=12`).
