@@ -128,23 +128,24 @@ $(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/4_2_scan.odb flow/cts.tcl flow/clock_gates
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.inputs
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/5_cts.log
 
-$(BUILD_DIR)/route.inputs: $(BUILD_DIR)/5_cts.odb flow/route.tcl flow/corners.tcl flow/setup.tcl $(SDC) FORCE
+$(BUILD_DIR)/route.inputs: $(BUILD_DIR)/5_cts.odb flow/route.tcl flow/corners.tcl flow/rc.tcl flow/setup.tcl $(SDC) FORCE
 	$(inputs)
 
 $(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/route.inputs
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/6_1_grt.log
 
-$(BUILD_DIR)/droute.inputs: $(BUILD_DIR)/6_1_grt.odb flow/droute.tcl flow/names.tcl flow/setup.tcl FORCE
+$(BUILD_DIR)/droute.inputs: $(BUILD_DIR)/6_1_grt.odb flow/droute.tcl flow/names.tcl flow/parasitics.tcl flow/setup.tcl FORCE
 	$(inputs)
 
 $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/droute.inputs
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(BUILD_DIR)/6_2_route.log
 
-# The detailed-route recipe writes the extraction after its database.
-$(BUILD_DIR)/6_2_route.spef: $(BUILD_DIR)/6_2_route.odb
+# The detailed-route recipe writes the extraction of each corner after its database.
+$(BUILD_DIR)/6_2_route.slow.spef $(BUILD_DIR)/6_2_route.fast.spef: $(BUILD_DIR)/6_2_route.odb
 	@test -f $@
 
-$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/6_2_route.odb $(BUILD_DIR)/6_2_route.spef flow/eco.tcl flow/corners.tcl flow/setup.tcl $(SDC) FORCE
+$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/6_2_route.odb $(BUILD_DIR)/6_2_route.slow.spef $(BUILD_DIR)/6_2_route.fast.spef flow/eco.tcl \
+		flow/corners.tcl flow/rc.tcl flow/parasitics.tcl flow/setup.tcl $(SDC) FORCE
 	$(inputs)
 
 $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/eco.inputs

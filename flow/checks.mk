@@ -146,3 +146,23 @@ check-wells:
 	else \
 		echo "check: FAIL  $$markers well-rule markers in $(WELLS_GDS), see $(WELLS_DIR)/wells.lyrdb"; exit 1; \
 	fi
+
+# The kit's full rule deck, main and extra rules with density aside, on the two-copy top's GDS, run hierarchically
+# by the kit's own runner in three parts. It stands in for sign-off's DRC of the pair, which runs the extra rules
+# flat over both copies and needs more memory than this machine has. To see it fail, give it the layout that
+# flow/drc_bad_input.py writes (DRC_DEEP_GDS set to it and DRC_DEEP_TOP=bad_metal1), which breaks M1.a once.
+PYTHON_EXE ?= /opt/eda/bin/python
+DRC_DEEP_GDS ?= $(PAIR_DIR)/6_final.gds
+DRC_DEEP_TOP ?= bonito_pair
+DRC_DEEP_DIR := $(CHECKS_DIR)/drc_deep_$(DRC_DEEP_TOP)
+KIT_RUN_DRC := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+
+.PHONY: check-drc-deep
+check-drc-deep:
+	rm -rf $(DRC_DEEP_DIR)
+	mkdir -p $(DRC_DEEP_DIR)
+	test -s $(DRC_DEEP_GDS)
+	status=0; $(PYTHON_EXE) $(KIT_RUN_DRC) --path=$(abspath $(DRC_DEEP_GDS)) --topcell=$(DRC_DEEP_TOP) \
+		--run_dir=$(abspath $(DRC_DEEP_DIR))/run --run_mode=deep --mp=3 --no_density \
+		> $(DRC_DEEP_DIR)/drc.log 2>&1 || status=$$?; \
+	python3 flow/drc_deep_summary.py $(DRC_DEEP_DIR) $$status

@@ -36,8 +36,8 @@ source flow/names.tcl
 write_db $build_dir/6_2_route.odb
 
 # Extract the routed wires for the timing ECO only after the database is written, because extraction alters the
-# router's wires, and the detailed router then stops on them when it reads them back (DRT-1010).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_2_route.spef
+# router's wires, and the detailed router then stops on them when it reads them back (DRT-1010). Each corner's
+# SPEF is scaled as sign-off scales it, so that the ECO stage reads the slack that sign-off reads.
+source flow/parasitics.tcl
+write_corner_spefs $build_dir/6_2_route
 puts "droute: parasitics written"

@@ -6,12 +6,14 @@ read_db $build_dir/6_2_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/bonito_hcf.flow.sdc
 source $platform_dir/setRC.tcl
+source flow/rc.tcl
+source flow/parasitics.tcl
 file mkdir $build_dir/reports
 set block [ord::get_db_block]
 
-# time both corners from the routed wires
-read_spef -corner slow $build_dir/6_2_route.spef
-read_spef -corner fast $build_dir/6_2_route.spef
+# time both corners from the routed wires, each with sign-off's scale
+read_spef -corner slow $build_dir/6_2_route.slow.spef
+read_spef -corner fast $build_dir/6_2_route.fast.spef
 report_corners "eco: before"
 
 # Take out the fill, record every cell and its master, and lock the placed ones. Only the ECO's new and resized
@@ -218,18 +220,14 @@ proc pin_nets {pins} {
 # nets on the cells it names and route again, up to three times. pin_access comes first in each retry, because
 # it rebuilds the router's copy of the design that the stopped run left behind.
 set drc_report $build_dir/reports/6_3_route_drc.rpt
-set branch kept
-set rounds 0
-set result {done 0}
-if {[dict size $touched] > 0} {
-  set branch incremental
+proc route_touched {drc_report} {
   set result [route_detailed $drc_report]
-  while {[lindex $result 0] eq "access" && $rounds < 3} {
-    incr rounds
-    set branch retry
+  set retries 0
+  while {[lindex $result 0] eq "access" && $retries < 3} {
+    incr retries
     set pins [lindex $result 1]
     set nets [pin_nets $pins]
-    puts "eco: retry $rounds, [llength $pins] pins without access point, [dict size $nets] nets cleared"
+    puts "eco: retry $retries, [llength $pins] pins without access point, [dict size $nets] nets cleared"
     if {[dict size $nets] == 0} {
       break
     }
@@ -237,8 +235,45 @@ if {[dict size $touched] > 0} {
     pin_access
     set result [route_detailed $drc_report -no_pin_access]
   }
+  return [list $result $retries]
+}
+set branch kept
+set rounds 0
+set result {done 0}
+if {[dict size $touched] > 0} {
+  set branch incremental
+  lassign [route_touched $drc_report] result rounds
+  if {$rounds > 0} {
+    set branch retry
+  }
 } else {
   puts "eco: nothing changed, the routes are kept"
+}
+
+# Repair the antennas that the stage's own routes broke again (11 nets in r13), as the stock flow's detailed-route
+# step does: diodes beside the failing gates, then the detailed router, which keeps every wire that the diodes do
+# not touch. The fill comes out to leave the diodes room and goes back before the route. Two rounds at most.
+set antenna_rounds 0
+while {$antenna_rounds < 2 && $result eq {done 0}} {
+  set failing [check_antennas]
+  puts "eco: $failing nets over the antenna ratio after the route"
+  if {$failing == 0} {
+    break
+  }
+  incr antenna_rounds
+  remove_fillers
+  if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10} message]} {
+    puts "eco: antenna round $antenna_rounds stopped in repair_antennas: $message"
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    break
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement -verbose
+  lassign [route_touched $drc_report] result retries
+  incr rounds $retries
+  puts "eco: antenna round $antenna_rounds, route ended with $result"
 }
 
 # Fall back to routing every net in full, from the global-route guides, when the rounds end with an error or with
@@ -270,9 +305,7 @@ puts "eco: database written"
 
 # Extract the new routes only after the database is written, as in the detailed-route stage, and time both
 # corners from them.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_3_eco.spef
-read_spef -corner slow $build_dir/6_3_eco.spef
-read_spef -corner fast $build_dir/6_3_eco.spef
+write_corner_spefs $build_dir/6_3_eco
+read_spef -corner slow $build_dir/6_3_eco.slow.spef
+read_spef -corner fast $build_dir/6_3_eco.fast.spef
 report_corners "eco: after"

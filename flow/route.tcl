@@ -6,6 +6,7 @@ read_db $build_dir/5_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/bonito_hcf.flow.sdc
 source $platform_dir/setRC.tcl
+source flow/rc.tcl
 file mkdir $build_dir/reports
 
 # Route signals on Metal2 to Metal5, and keep Metal2 lightly loaded, because a crowded Metal2 slows the
@@ -20,16 +21,22 @@ set_global_routing_layer_adjustment Metal5 0.1
 
 # route
 pin_access
+utl::teeStringBegin
 global_route -congestion_iterations 50 -allow_congestion -congestion_report_file $build_dir/reports/6_1_congestion.rpt -verbose
+set route_messages [utl::teeStringEnd]
 puts "route: global route done"
 
-# Stop on any overflow that is left. The router writes its congestion report only when there is some.
-proc check_overflow {report} {
+# Stop on any overflow that is left. The router writes its congestion report only when there is some, and after
+# an incremental route it writes none and warns only (GRT-0115, seen in run r19), so its messages are read too.
+proc check_overflow {report messages} {
   if {[file exists $report] && [file size $report] > 0} {
     error "route: global route left overflow, see $report"
   }
+  if {[string first GRT-0115 $messages] >= 0} {
+    error "route: global route finished with congestion (GRT-0115)"
+  }
 }
-check_overflow $build_dir/reports/6_1_congestion.rpt
+check_overflow $build_dir/reports/6_1_congestion.rpt $route_messages
 
 # Release the placement fences. Only diodes and small repairs move cells from here on, and a diode for an SRAM
 # input must be free to sit in the SRAM's channel.
@@ -53,8 +60,10 @@ detailed_placement -max_displacement {1000 200}
 
 # Keep the routes of every net that the repair did not touch. A second route from scratch in run r10 detoured
 # the clock and the SRAM data round the channel mouths and cost 3.3 ns of setup.
+utl::teeStringBegin
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/6_1_congestion_incremental.rpt
-check_overflow $build_dir/reports/6_1_congestion_incremental.rpt
+set route_messages [utl::teeStringEnd]
+check_overflow $build_dir/reports/6_1_congestion_incremental.rpt $route_messages
 estimate_parasitics -global_routing
 report_corners "route: after repair"
 

@@ -172,6 +172,33 @@ completeness only. "Not run" means the run did not reach that measurement.
      - not run
      - not run
      - 50% placed utilization (2,692,358 um\ :sup:`2`)
+   * - r18
+     - flow of the r18 record (bf02708 with its changes), from the r13 tree database
+     - Global route with the corrected wire estimate
+     - -3.229 at the stage's end (r13 -1.055 with the platform's figures)
+     - -131.0
+     - -0.157 (fast)
+     - 0
+     - not run
+     - 56% of the core after repair (3,051,872 um\ :sup:`2` with the SRAMs)
+   * - r19
+     - r18 with the r15 placement, from the r13 power grid
+     - Placement, tree and global route; stopped in the stage's antenna repair
+     - -2.177 before repair, -2.802 after its incremental route
+     - -190.2 after repair
+     - -0.012 (fast, after repair)
+     - congestion after the incremental route (GRT-0115)
+     - not run
+     - 48% placed utilization
+   * - r20b
+     - r18 with both lane fences at 50% density, 60 um under the SRAM column
+     - Placement, tree and global route; stopped in setup repair (GRT-0229)
+     - -1.828 before repair; -0.829 at the tree stage's end; -0.43 after placement
+     - -319.8 before repair
+     - -1.024 before repair
+     - none before repair
+     - not run
+     - 48% placed utilization
 
 The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
 checks, r04 fenced placement (a step back, whose fences were taken out again), r05 the placement of
@@ -181,5 +208,6 @@ second pass to GDS with its whole sign-off runs, r11 the CI placement on the fro
 the r10 record), r12 the trial of taller SRAM channels, which was not adopted, and r13 the third pass to GDS, the first with
 the ECO stage, with its sign-off runs and the pair's stopped whole runs, r14 the trial of setup repair by
 resizing in the ECO stage, r15 the trial of the lanes hung lower, neither adopted,
-r16 the lane multiplier synthesized and timed alone (described in the r15 record), and r17 the trials of
-timing-driven global placement, not adopted.
+r16 the lane multiplier synthesized and timed alone (described in the r15 record), r17 the trials of
+timing-driven global placement, not adopted, and r18 the wire estimate corrected to the extraction, with r19
+and r20, the lane fences judged again with it (described in the r18 record; r20a stopped in legalization).

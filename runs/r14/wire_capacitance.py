@@ -10,9 +10,10 @@ import re
 import statistics
 import sys
 
-def wire_lengths(def_path):
+def net_segments(def_path):
+    """Each net's routed length in database units, layer by layer, and the USE keywords of its entry."""
     point = re.compile(r'\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+[-\d]+)?\s*\)')
-    lengths, name, total = {}, None, 0
+    nets, name, per_layer, uses = {}, None, None, None
     with open(def_path) as handle:
         for line in handle:
             if line.startswith('NETS'):
@@ -22,8 +23,12 @@ def wire_lengths(def_path):
                 break
             text = line.strip()
             if text.startswith('- '):
-                name, total = text.split()[1], 0
+                name, per_layer, uses = text.split()[1], {}, set(re.findall(r'\+ USE (\w+)', text))
+            elif name:
+                uses.update(re.findall(r'\+ USE (\w+)', text))
             for segment in re.split(r'\b(?:ROUTED|NEW|FIXED)\b', text)[1:]:
+                words = segment.split()
+                layer = words[0] if words else '?'
                 previous = None
                 for x, y in point.findall(segment):
                     if previous is None:
@@ -31,12 +36,15 @@ def wire_lengths(def_path):
                         continue
                     nx = previous[0] if x == '*' else int(x)
                     ny = previous[1] if y == '*' else int(y)
-                    total += abs(nx - previous[0]) + abs(ny - previous[1])
+                    per_layer[layer] = per_layer.get(layer, 0) + abs(nx - previous[0]) + abs(ny - previous[1])
                     previous = (nx, ny)
             if text.endswith(';') and name:
-                lengths[name.replace('\\', '')] = total / 1000.0
+                nets[name.replace('\\', '')] = (per_layer, uses)
                 name = None
-    return lengths
+    return nets
+
+def wire_lengths(def_path):
+    return {name: sum(per_layer.values()) / 1000.0 for name, (per_layer, _) in net_segments(def_path).items()}
 
 def capacitances(spef_path):
     names, caps, scale = {}, {}, 1.0
@@ -68,4 +76,5 @@ def main():
     print(f'nets {len(ratios)} length {length:.0f} um capacitance {cap:.0f} fF '
           f'mean {cap / length:.3f} fF/um median {statistics.median(ratios):.3f} fF/um')
 
-main()
+if __name__ == '__main__':
+    main()

@@ -22,6 +22,12 @@ nets, and DRC. DRC passes its main and extra rule sets and fails only on the NW.
 SRAMs, which the check strips of their taps, as in r10, so that item is a `tool:` row and the project's own
 well-rule check stands in (no marker on the r13 GDS).
 
+Run r18 corrected the flow's wire estimate from global route on (Metal5 fitted to the extraction, sign-off's
+corner scales), so that global route now reads about the miss that sign-off reads; the ECO stage reads
+sign-off's scaled extraction and repairs antennas again after its own route, which on the r13 detailed route
+left no antenna net and -0.013 ns of hold. No placement has yet closed setup with the corrected estimate (runs
+r18 to r20).
+
 The two-copy test top was built to GDS on the r13 views, and its whole `signoff run` (configuration of commit
 92796b5) reached a verdict: SIGNOFF FAIL, with 25 groups passed. Record failed only because its pending row was
 stale once the run recorded the pair's figures (the row is now removed), and drc, lvs, sdc and levels are open.
@@ -50,10 +56,12 @@ Each figure names its run and commit; the runs are described in `runs/`.
 | Clock insertion delay / skew, slow corner, routed and extracted | at most 2.7 ns / 0.6 ns | 4.196 ns / 1.420 ns (missed; r10: 4.731 ns / 2.256 ns) | r13, own clock check on the detailed-routed database |
 | Routed setup WNS, `func`, slow corner, extracted | 0 ns | -3.016 ns, 114 endpoints (missed; r10: -5.034 ns) | r13 sign-off |
 | Routed hold WNS, all modes and corners | 0 ns | -0.032 ns, one endpoint at fast (missed; r10: -0.712 ns) | r13 sign-off |
+| Setup WNS at global route with the corrected wire estimate, slow corner | 0 ns | -3.229 ns after repair on the r13 tree (r13 with the platform's figures: -1.055 ns); -1.828 ns before repair with lanes lower at 50% (r20b) | r18, r20b, flow of the r18 record |
 | Global-route overflow / router violations / antenna nets | 0 / 0 / 0 | 0 / 0 / 11 (missed; r10: 29) | r13 sign-off |
 | Static IR drop, inside the macro | at most 2% a rail | passed | r13 sign-off |
 | LVS of the GDS | clean | passed | r13 sign-off |
 | DRC of the GDS, the kit's main and extra rules | clean | 1,040 NW.b1 markers, all inside the SRAM outlines (tool row); others clean | r13 sign-off (r10 the same) |
+| DRC of `bonito_pair`, the kit's full deck run hierarchically (stand-in for the `tool:` row) | no marker outside the kit's layouts | 36 table parts: none outside the kit's SRAM layouts (2,048 off-grid pin edges inside them); the maximal-set part not ended after 3 hours | own check `make check-drc-deep` on the r13 pair |
 | Well rules of the kit's deck on the streamed GDS with the SRAM layouts | no marker | none | own check `make check-wells` on r13 (and r10) |
 | Gate-level simulation of the routed netlist | all runs pass | passed (sign-off's runs) | r13 sign-off |
 | Chain slack, views against flat timing of `bonito_pair` | within 0.214 ns | +0.022 ns setup and -0.001 ns hold at slow, at most 0.012 ns at typical and fast | own correlation script (`make correlate`) on the r13 views |
@@ -97,19 +105,29 @@ Open (each is listed with its figure in `signoff/pending`):
   lane 0 paths are the multiplier's final addition, 30 gates and 6.7 ns after placement, where the whole
   multiplier synthesized alone times at 2.9 ns without wires (r16): the loss is in the placed wires of
   single-drive gates. Timing-driven placement (r17) read -0.08 ns after placement but -1.37 ns at the tree
-  stage's end, against -0.66 ns for r13, and was not adopted; tighter multiplier clusters or a register in that
-  addition remain the candidates.
+  stage's end, against -0.66 ns for r13, and was not adopted. Run r18 found why global route read 2 ns less
+  than sign-off: the platform's wire figures give Metal5 0.086 fF/um where the extraction of this layout gives
+  0.192, and the flow timed every corner at nominal capacitance. From global route on the flow now takes the
+  fitted figure and sign-off's corner scales, and its global route of the r13 tree reads -3.23 ns, close to
+  sign-off's -3.02 ns. With that estimate, lanes hung 60 um lower at 50% density (r20b) reach global route with
+  the smallest miss (-1.83 ns before repair, against -4.29 ns for r13's placement), but no placement has yet
+  come through the stage's setup repair (r19 congested, r20b stopped in the router, GRT-0229).
 - Clock insertion delay (3.90 ns at the tree stage, 4.20 ns routed) and routed skew (1.42 ns); 294 port
   registers more than 0.5 ns from the mean clock arrival, and clock slew over 150 ps on ten register pins at
   typical.
 - DRC of the block reads NW.b1 markers inside the kit's SRAMs, which the check strips of their taps (a `tool:`
   row). The same well rules on the pair's GDS, where the block's layout holds the SRAMs, read no NW.b1 marker.
   Because of the block's failure, the pair's LVS cannot take the block as clean.
-- The pair's DRC did not run to the end. The kit's extra rule sets run on its flat GDS in six parts; three at a
-  time held 46.7 GB of the 47 GB machine when the largest part was ended (r13 record, fourth whole run), and at
-  two at a time they run as one deck, longer than a session. The back-end rules mark 12,288 Metal1 pin edges off
-  the 5 nm grid, all on the kit's SRAM pin shapes inside each copy, which the run did not count because its deck
-  run ended in error. The pair's LVS and levels wait for a block run without failures; given the macro's CDL
+- The pair's DRC did not run to the end, a `tool:` row. The check runs the kit's extra rule sets flat over both
+  copies, because it counts only the pair's own cells against the 10,000 above which `extra_rules = false` may
+  leave them out (a run with it set still started them, and was stopped). Three parts at a time held 46.7 GB of
+  the 47 GB machine when the largest part was ended (r13 record, fourth whole run), and at two at a time they
+  run as one deck, longer than a session. The back-end rules mark 12,288 Metal1 pin edges off the 5 nm grid, all
+  on the kit's SRAM pin shapes inside each copy, which the run did not count because its deck run ended in
+  error. The project's stand-in, `make check-drc-deep`, runs the kit's full deck hierarchically with the kit's
+  own runner: on the r13 pair its 36 table parts found markers only inside the kit's SRAM layouts (the same
+  off-grid pin edges, 1,024 in each SRAM master, not counted), but its part with the rest of the extra rules
+  had not ended after three hours, so it has not passed either. The pair's LVS and levels wait for a block run without failures; given the macro's CDL
   netlist instead, the LVS check flattens the macro into a 4.6 GB GDS that Magic had not read after 26 minutes.
 - The locked size limit states 66,000 planned cells against the specification's corrected 100,000 (see
   *Bonito-HCF specification*, Sizing).
@@ -149,10 +167,16 @@ Known weaknesses, not yet fixed:
 - `make lint` reports latch warnings from the testbench's clock-gate model, and one SYNCASYNCNET warning.
 - The final database carries no extraction, so `make signoff` reads the own clock check on it from an
   estimate; the routed clock figures above come from the detailed-routed database and its extraction.
-- The ECO stage times the extraction at its nominal capacitance at every corner, while sign-off scales it by
-  1.12 at the slow corner. The ECO stage read -2.20 ns of setup where sign-off read -3.02 ns.
-- The ECO stage repairs no setup, and its routes can break antenna rules that its one round of antenna
-  repair had cleared (11 nets in r13, most of them at its own hold buffers).
+- Placement and the tree stage still estimate wires with the platform's figures, which give Metal5 less than
+  half its extracted capacitance and every corner the nominal one; from global route on, the flow takes the
+  corrected figures of `flow/rc.tcl` and sign-off's corner scales (r18). Their repairs therefore still reach
+  global route with a smaller miss than the one that global route then reads.
+- Setup repair at global route loses most of what it gains: the repaired and legalized cells are routed again
+  round the crowded band under the SRAM column (r18: -0.804 ns on the repair's own estimate, -3.831 ns after the
+  incremental route).
+- The ECO stage repairs no setup. Its routes can break antenna rules again (11 nets in r13, most of them at its
+  own hold buffers); it now runs up to two rounds of antenna repair after its detailed route, which cleared 14
+  nets in one round on the r13 detailed route (r18 record) but has not yet run in a whole pass of the flow.
 - Lane 0 is placed in the band under the SRAM column, where the SRAMs' data buses cross on Metal5. Its nets
   detour there (one 150 um connection of the worst path is routed over about 790 um, as its global-route guides
   already show), and the detailed router could not route a resizing ECO there (r14).
@@ -173,6 +197,7 @@ python3.
 | `make -C model cases` | Regenerates the cases |
 | `make synth`, `make floorplan`, `make pdn`, `make place`, `make scan`, `make cts`, `make route`, `make droute`, `make eco`, `make final`, `make gds` | Flow stages, each saving its database under `build/bonito_hcf/` |
 | `make views`, `make pair`, `make correlate` | Hand-off views, the two-copy test top, flat timing and the correlation |
+| `make check-drc-deep` | The kit's full DRC deck on the two-copy top's GDS, run hierarchically by the kit's own runner (the stand-in for the pair's sign-off DRC) |
 | `make signoff` | Both levels to GDS, `signoff run` on each, and the own checks |
 | `make ci-flow` | Placement checks and the early sign-off run on the placed database |
 | `make synth-lanes3` | The three-lane synthesis of the sizing rule |
