@@ -190,6 +190,15 @@ completeness only. "Not run" means the run did not reach that measurement.
      - congestion after the incremental route (GRT-0115)
      - not run
      - 48% placed utilization
+   * - r13b
+     - 8750e5b, ECO stage and on from the r13 detailed route
+     - ECO, final, GDS and a whole ``signoff run`` (described in the r18 record)
+     - -3.037 (sign-off, slow)
+     - -70.2 (sign-off)
+     - -0.013 (fast)
+     - 0; 0 router violations; 0 antenna nets
+     - 1,040 NW.b1 markers inside the SRAMs (``tool:`` row); others clean
+     - 2,580,360 um\ :sup:`2` of cells
    * - r20b
      - r18 with both lane fences at 50% density, 60 um under the SRAM column
      - Placement, tree and global route; stopped in setup repair (GRT-0229)

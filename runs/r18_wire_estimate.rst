@@ -149,6 +149,15 @@ route left no violation and no antenna net. It ended at -3.037 ns of setup and -
    eco: after: slow  setup WNS -3.037 TNS -93.6  hold WNS 0.000 TNS 0.0
    eco: after: fast  setup WNS 0.000 TNS 0.0  hold WNS -0.013 TNS -0.0
 
+That ECO database was taken through the committed final stage and the GDS recipe (r13b) and put in place of
+r13's final database for a whole ``signoff run`` (commit 8750e5b, at -j 8, 84 minutes;
+``runs/r13/signoff_r13b_excerpt.txt``). Against r13: antennas pass (0 nets, from 11), hold is -0.013 ns on three
+SRAM address pins (from -0.032 ns on one), slews over the limit at slow fell from 66 to 45 pins and read-data
+loads from 25 to 22 pins (worst 390.7 fF, from 423.5 fF), setup stays at -3.037 ns, clocks are unchanged, and the
+DRC reads the same 1,040 NW.b1 markers inside the SRAMs (the ``tool:`` row, tried again). The verdict was SIGNOFF
+FAIL only because the pending list still held the antenna row, which nothing failed under; the row is removed.
+The views and the pair were not rebuilt from r13b.
+
 What follows
 ------------
 
@@ -161,4 +170,4 @@ repairs see the loads that global route will see, and to repair setup at global 
 Not run
 -------
 
-- Detailed route, ECO and any ``signoff run`` of r18, r19 and r20.
+- Detailed route, ECO and any ``signoff run`` of r18, r19 and r20; the views and the pair from r13b.

@@ -25,8 +25,12 @@ well-rule check stands in (no marker on the r13 GDS).
 Run r18 corrected the flow's wire estimate from global route on (Metal5 fitted to the extraction, sign-off's
 corner scales), so that global route now reads about the miss that sign-off reads; the ECO stage reads
 sign-off's scaled extraction and repairs antennas again after its own route, which on the r13 detailed route
-left no antenna net and -0.013 ns of hold. No placement has yet closed setup with the corrected estimate (runs
-r18 to r20).
+left no antenna net and -0.013 ns of hold. That ECO database, taken through the final stage and the GDS (r13b),
+had a whole `signoff run` of its own (commit 8750e5b, `runs/r13/signoff_r13b_excerpt.txt`): antennas now pass,
+hold is -0.013 ns on three SRAM address pins, slews and loads are fewer (45 and 22 pins at slow), setup is
+unchanged (-3.04 ns), and the NW.b1 `tool:` row reads the same 1,040 markers. Its verdict was SIGNOFF FAIL only
+because the antenna row on the pending list was stale, and that row is removed. No placement has yet closed
+setup with the corrected estimate (runs r18 to r20).
 
 The two-copy test top was built to GDS on the r13 views, and its whole `signoff run` (configuration of commit
 92796b5) reached a verdict: SIGNOFF FAIL, with 25 groups passed. Record failed only because its pending row was
@@ -54,14 +58,14 @@ Each figure names its run and commit; the runs are described in `runs/`.
 | Standard-cell area after routing | fixes the outline at 56% | 2,560,435 um2 in r10, which froze the outline; 2,580,360 um2 in r13 | r10, r13 sign-off |
 | Clock insertion delay / skew, slow corner, tree stage | at most 2.7 ns / 0.6 ns | 3.900 ns / 0.941 ns (missed; r10: 3.373 ns / 0.542 ns) | r13, tree stage log |
 | Clock insertion delay / skew, slow corner, routed and extracted | at most 2.7 ns / 0.6 ns | 4.196 ns / 1.420 ns (missed; r10: 4.731 ns / 2.256 ns) | r13, own clock check on the detailed-routed database |
-| Routed setup WNS, `func`, slow corner, extracted | 0 ns | -3.016 ns, 114 endpoints (missed; r10: -5.034 ns) | r13 sign-off |
-| Routed hold WNS, all modes and corners | 0 ns | -0.032 ns, one endpoint at fast (missed; r10: -0.712 ns) | r13 sign-off |
+| Routed setup WNS, `func`, slow corner, extracted | 0 ns | -3.037 ns, 113 endpoints (missed; r13: -3.016 ns; r10: -5.034 ns) | r13b sign-off, commit 8750e5b |
+| Routed hold WNS, all modes and corners | 0 ns | -0.013 ns, three endpoints at fast (missed; r13: -0.032 ns; r10: -0.712 ns) | r13b sign-off, commit 8750e5b |
 | Setup WNS at global route with the corrected wire estimate, slow corner | 0 ns | -3.229 ns after repair on the r13 tree (r13 with the platform's figures: -1.055 ns); -1.828 ns before repair with lanes lower at 50% (r20b) | r18, r20b, flow of the r18 record |
-| Global-route overflow / router violations / antenna nets | 0 / 0 / 0 | 0 / 0 / 11 (missed; r10: 29) | r13 sign-off |
+| Global-route overflow / router violations / antenna nets | 0 / 0 / 0 | 0 / 0 / 0 (r13: 11; r10: 29) | r13b sign-off, commit 8750e5b |
 | Static IR drop, inside the macro | at most 2% a rail | passed | r13 sign-off |
 | LVS of the GDS | clean | passed | r13 sign-off |
 | DRC of the GDS, the kit's main and extra rules | clean | 1,040 NW.b1 markers, all inside the SRAM outlines (tool row); others clean | r13 sign-off (r10 the same) |
-| DRC of `bonito_pair`, the kit's full deck run hierarchically (stand-in for the `tool:` row) | no marker outside the kit's layouts | 36 table parts: none outside the kit's SRAM layouts (2,048 off-grid pin edges inside them); the maximal-set part not ended after 3 hours | own check `make check-drc-deep` on the r13 pair |
+| DRC of `bonito_pair`, the kit's full deck run hierarchically (stand-in for the `tool:` row) | no marker outside the kit's layouts | passed: none outside the kit's SRAM layouts (2,048 off-grid pin edges inside them, not counted) | the runner command of `make check-drc-deep` on the r13 pair, started by hand |
 | Well rules of the kit's deck on the streamed GDS with the SRAM layouts | no marker | none | own check `make check-wells` on r13 (and r10) |
 | Gate-level simulation of the routed netlist | all runs pass | passed (sign-off's runs) | r13 sign-off |
 | Chain slack, views against flat timing of `bonito_pair` | within 0.214 ns | +0.022 ns setup and -0.001 ns hold at slow, at most 0.012 ns at typical and fast | own correlation script (`make correlate`) on the r13 views |
@@ -91,12 +95,14 @@ Closed:
 - The project's own checks: four-state reset simulation (`make reset-x`), scan shift through every traced
   chain (`make scan-shift`), clock insertion and skew (`make check-clock`), floorplan and scan targets
   (`make check-floorplan`), and the kit's well rules on the streamed GDS (`make check-wells`), which stands
-  in for the sign-off DRC's markers inside the SRAMs. Each was seen to fail on a bad input.
+  in for the sign-off DRC's markers inside the SRAMs, and the kit's full deck run hierarchically on the
+  two-copy top (`make check-drc-deep`), which stands in for the pair's sign-off DRC. Each was seen to fail on a
+  bad input.
 
 Open (each is listed with its figure in `signoff/pending`):
-- Timing and design rules of the routed block in r13: setup -3.02 ns at slow (114 endpoints, worst in a lane's
-  dot product), hold -0.032 ns at one SRAM address, slews and read-data loads over their limits, and 11
-  antenna nets that the ECO's own routes broke again. The flow repairs setup only at global route, where r13
+- Timing of the routed block in r13b: setup -3.04 ns at slow (113 endpoints, worst in a lane's dot product),
+  hold -0.013 ns at three SRAM address pins, and slews and read-data loads over their limits (r13 also had 11
+  antenna nets, which the ECO stage's new antenna rounds cleared in r13b). The flow repairs setup only at global route, where r13
   read -1.06 ns, and the ECO stage runs one round of antenna repair. The worst paths lie in lane 0, whose nets
   the global router turns up to 270 um aside around the crowded band under the SRAM column (run r14 record).
   Resizing on the routed database took the setup reading from -3.07 ns to -1.10 ns on the old wires in the r14
@@ -125,9 +131,8 @@ Open (each is listed with its figure in `signoff/pending`):
   run as one deck, longer than a session. The back-end rules mark 12,288 Metal1 pin edges off the 5 nm grid, all
   on the kit's SRAM pin shapes inside each copy, which the run did not count because its deck run ended in
   error. The project's stand-in, `make check-drc-deep`, runs the kit's full deck hierarchically with the kit's
-  own runner: on the r13 pair its 36 table parts found markers only inside the kit's SRAM layouts (the same
-  off-grid pin edges, 1,024 in each SRAM master, not counted), but its part with the rest of the extra rules
-  had not ended after three hours, so it has not passed either. The pair's LVS and levels wait for a block run without failures; given the macro's CDL
+  own runner: on the r13 pair it ran to the end in 3 hours 20 minutes and passed, its only markers being the same
+  off-grid pin edges inside the kit's SRAM layouts (1,024 in each SRAM master), which it does not count. The pair's LVS and levels wait for a block run without failures; given the macro's CDL
   netlist instead, the LVS check flattens the macro into a 4.6 GB GDS that Magic had not read after 26 minutes.
 - The locked size limit states 66,000 planned cells against the specification's corrected 100,000 (see
   *Bonito-HCF specification*, Sizing).
