@@ -99,7 +99,7 @@ $(BUILD_DIR)/pdn.inputs: $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flow/setup.tc
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/pdn.inputs
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/3_pdn.log
 
-$(BUILD_DIR)/place.inputs: $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/fences.tcl flow/setup.tcl $(SDC) FORCE
+$(BUILD_DIR)/place.inputs: $(BUILD_DIR)/3_pdn.odb flow/place.tcl flow/fences.tcl flow/rc.tcl flow/setup.tcl $(SDC) FORCE
 	$(inputs)
 
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.inputs
@@ -122,7 +122,7 @@ $(BUILD_DIR)/scan.inputs: $(BUILD_DIR)/4_place.odb flow/scan.tcl flow/ports.tcl 
 $(BUILD_DIR)/4_2_scan.odb: $(BUILD_DIR)/scan.inputs
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(BUILD_DIR)/4_2_scan.log
 
-$(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/4_2_scan.odb flow/cts.tcl flow/clock_gates.tcl flow/corners.tcl flow/fences.tcl flow/setup.tcl $(SDC) FORCE
+$(BUILD_DIR)/cts.inputs: $(BUILD_DIR)/4_2_scan.odb flow/cts.tcl flow/clock_gates.tcl flow/corners.tcl flow/fences.tcl flow/rc.tcl flow/setup.tcl $(SDC) FORCE
 	$(inputs)
 
 $(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/cts.inputs

@@ -5,6 +5,8 @@ source flow/corners.tcl
 read_db $build_dir/4_2_scan.odb
 read_sdc constraints/bonito_hcf.flow.sdc
 source $platform_dir/setRC.tcl
+# each corner's wire figures as from global route on
+source flow/rc.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 

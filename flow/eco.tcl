@@ -11,46 +11,6 @@ source flow/parasitics.tcl
 file mkdir $build_dir/reports
 set block [ord::get_db_block]
 
-# time both corners from the routed wires, each with sign-off's scale
-read_spef -corner slow $build_dir/6_2_route.slow.spef
-read_spef -corner fast $build_dir/6_2_route.fast.spef
-report_corners "eco: before"
-
-# Take out the fill, record every cell and its master, and lock the placed ones. Only the ECO's new and resized
-# cells then move.
-remove_fillers
-set before [dict create]
-set locked {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-
-# Repair slew, capacitance and hold. Setup is left to the global-route stage: the nets that setup repair adds
-# here have no parasitics in the old extraction, and on the r07 database its -0.483 ns read -1.600 ns once
-# the new routes were extracted.
-global_route -start_incremental
-set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
-repair_design
-unset_dont_use [get_lib_cells sg13g2_dlygate*]
-repair_timing -hold -hold_margin 0.03
-report_corners "eco: after repair, on the old extraction"
-
-# Free the new and resized cells and legalize them among the locked ones.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement -max_displacement {1000 200}
-puts "eco: [llength $changed] new or resized cells"
-
 # Collect the signal and clock nets on a list of cells, by name.
 proc signal_nets {insts} {
   set nets [dict create]
@@ -73,13 +33,6 @@ proc clear_wires {nets} {
       odb::dbWire_destroy $wire
     }
   }
-}
-
-# Clear the nets on those cells. The nets on SRAM pins are cleared with them, because the detailed router stops
-# on their pin access wires when it reads them back (DRT-1010).
-set touched [signal_nets $changed]
-if {[dict size $touched] > 0} {
-  set touched [dict merge $touched [signal_nets [find_srams]]]
 }
 
 # Collect the nets of the markers in a router report. The report of the detailed-route stage names them as they
@@ -118,46 +71,6 @@ proc marker_nets {report} {
   }
   return $nets
 }
-
-# Route the nets of the markers that the detailed-route stage left afresh too.
-set marked [marker_nets $build_dir/reports/6_2_route_drc.rpt]
-puts "eco: [dict size $marked] nets on the markers of the detailed route"
-set touched [dict merge $touched $marked]
-clear_wires $touched
-
-# Route the change globally, and repair the antennas that the detailed routes of the last stage broke, while
-# the rows are still free of fill. The old cells stay locked, so that the diodes push no routed cell aside.
-global_route -end_incremental -congestion_report_file $build_dir/reports/6_3_congestion.rpt
-repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Clear the touched nets again, with the nets of the new diodes. On a database that is mostly routed in detail,
-# repair_antennas writes the global routes of the other nets into it as wires, to measure them, and leaves
-# them there. The detailed router then takes them for routing that ends off the pins' access points
-# (DRT-1231).
-set diodes {}
-foreach inst [$block getInsts] {
-  if {![dict exists $before [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-    lappend diodes $inst
-  }
-}
-if {[llength $diodes] > 0} {
-  set touched [dict merge $touched [signal_nets $diodes] [signal_nets [find_srams]]]
-}
-clear_wires $touched
-puts "eco: [llength $diodes] diodes, [dict size $touched] nets routed again"
-
-# fill
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement -verbose
-
-# Save the database ahead of the detailed router, so that a retry in this or a new session can start from it.
-set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
-write_db $build_dir/6_3_eco_preroute.odb
-puts "eco: database before detailed route written"
 
 # Count the markers in a router report.
 proc count_markers {report} {
@@ -219,7 +132,6 @@ proc pin_nets {pins} {
 # this session's pin access no longer puts an access point, on a cell that did not change (DRT-1231). Clear the
 # nets on the cells it names and route again, up to three times. pin_access comes first in each retry, because
 # it rebuilds the router's copy of the design that the stopped run left behind.
-set drc_report $build_dir/reports/6_3_route_drc.rpt
 proc route_touched {drc_report} {
   set result [route_detailed $drc_report]
   set retries 0
@@ -237,75 +149,232 @@ proc route_touched {drc_report} {
   }
   return [list $result $retries]
 }
-set branch kept
-set rounds 0
-set result {done 0}
-if {[dict size $touched] > 0} {
-  set branch incremental
-  lassign [route_touched $drc_report] result rounds
-  if {$rounds > 0} {
-    set branch retry
+
+# Drive each register clock pin whose slew is over the limit (in ns) through a buffer of its own, beside the
+# register. The tree builder hangs a few registers on trunk nets far from their drivers: in r13b ten clock pins had
+# up to 709 ps of slew at typical, against 150 ps, the worst 818 um from its driver. The limit is taken at the slow
+# corner, where slews are larger. Return the nets that changed, by name.
+proc buffer_slow_clock_pins {limit} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  set index 0
+  foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set slew [get_property $pin slew_max]
+    if {[$inst findITerm SCD] eq "NULL" || $slew <= $limit} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    while {[$block findInst eco_clock_buffer_$index] ne "NULL"} {
+      incr index
+    }
+    set name eco_clock_buffer_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $output
+    [$buffer findITerm A] connect $net
+    dict set changed [$net getName] $net
+    dict set changed $name $output
+    puts [format "eco: clock pin %s, %.3f ns of slew on %s, driven through %s" [get_full_name $pin] $slew \
+      [$net getName] $name]
   }
-} else {
-  puts "eco: nothing changed, the routes are kept"
+  return $changed
 }
 
-# Repair the antennas that the stage's own routes broke again (11 nets in r13), as the stock flow's detailed-route
-# step does: diodes beside the failing gates, then the detailed router, which keeps every wire that the diodes do
-# not touch. The fill comes out to leave the diodes room and goes back before the route. Two rounds at most.
-set antenna_rounds 0
-while {$antenna_rounds < 2 && $result eq {done 0}} {
-  set failing [check_antennas]
-  puts "eco: $failing nets over the antenna ratio after the route"
-  if {$failing == 0} {
-    break
-  }
-  incr antenna_rounds
+# Return whether another round is needed: hold, slew or load still missed on the new extraction.
+proc eco_needed {round} {
+  set hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
+    [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e9}]
+  set slews [sta::max_slew_violation_count]
+  set loads [sta::max_capacitance_violation_count]
+  puts [format "eco: round %d left hold WNS %.3f ns, %d slew and %d load violations" $round $hold $slews $loads]
+  return [expr {$hold < 0.0 || $slews > 0 || $loads > 0}]
+}
+
+# time both corners from the routed wires, each with sign-off's scale
+read_spef -corner slow $build_dir/6_2_route.slow.spef
+read_spef -corner fast $build_dir/6_2_route.fast.spef
+report_corners "eco: before"
+
+# Repair in rounds, each timed from the extraction of the last one's routes, while hold, slews or loads are
+# missed. The repairs of one round are estimated on the old wires, and their new routes can miss again: in r13b
+# the first round left 22 pins over their load limit at sign-off's slow corner.
+set drc_report $build_dir/reports/6_3_route_drc.rpt
+set max_rounds 2
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  # Take out the fill, record every cell and its master, and lock the placed ones. Only the ECO's new and resized
+  # cells then move.
   remove_fillers
-  if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10} message]} {
-    puts "eco: antenna round $antenna_rounds stopped in repair_antennas: $message"
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    break
+  set before [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
+
+  # Buffer the register clock pins with too much slew, before the repairs see them.
+  set clock_nets [buffer_slow_clock_pins 0.18]
+  puts "eco: round $round, [dict size $clock_nets] clock nets changed"
+
+  # Repair slew, capacitance and hold, then the slews and loads that the hold buffers leave: in r13b the delay cells
+  # on the SRAM address nets left 45 pins over their slew limit at sign-off's slow corner. Setup is left to the
+  # global-route stage: the nets that setup repair adds here have no parasitics in the old extraction, and on the
+  # r07 database its -0.483 ns read -1.600 ns once the new routes were extracted.
+  global_route -start_incremental
+  set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
+  repair_design
+  unset_dont_use [get_lib_cells sg13g2_dlygate*]
+  repair_timing -hold -hold_margin 0.03
+  set_dont_use [get_lib_cells sg13g2_dlygate*]
+  repair_design
+  report_corners "eco: round $round, after repair, on the old extraction"
+
+  # Free the new and resized cells and legalize them among the locked ones.
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement -max_displacement {1000 200}
+  puts "eco: round $round, [llength $changed] new or resized cells"
+
+  # Clear the nets on those cells. The nets on SRAM pins are cleared with them, because the detailed router stops
+  # on their pin access wires when it reads them back (DRT-1010).
+  set touched [signal_nets $changed]
+  if {[dict size $touched] > 0} {
+    set touched [dict merge $touched [signal_nets [find_srams]]]
+  }
+
+  # In the first round, route the nets of the markers that the detailed-route stage left afresh too.
+  if {$round == 1} {
+    set marked [marker_nets $build_dir/reports/6_2_route_drc.rpt]
+    puts "eco: [dict size $marked] nets on the markers of the detailed route"
+    set touched [dict merge $touched $marked]
+  }
+  set touched [dict merge $touched $clock_nets]
+  clear_wires $touched
+
+  # Route the change globally, and repair the antennas that the detailed routes of the last stage broke, while
+  # the rows are still free of fill. The old cells stay locked, so that the diodes push no routed cell aside.
+  global_route -end_incremental -congestion_report_file $build_dir/reports/6_3_congestion.rpt
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Clear the touched nets again, with the nets of the new diodes. On a database that is mostly routed in detail,
+  # repair_antennas writes the global routes of the other nets into it as wires, to measure them, and leaves
+  # them there. The detailed router then takes them for routing that ends off the pins' access points
+  # (DRT-1231).
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      lappend diodes $inst
+    }
+  }
+  if {[llength $diodes] > 0} {
+    set touched [dict merge $touched [signal_nets $diodes] [signal_nets [find_srams]]]
+  }
+  clear_wires $touched
+  puts "eco: round $round, [llength $diodes] diodes, [dict size $touched] nets routed again"
+
+  # fill
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
-  lassign [route_touched $drc_report] result retries
-  incr rounds $retries
-  puts "eco: antenna round $antenna_rounds, route ended with $result"
-}
 
-# Fall back to routing every net in full, from the global-route guides, when the rounds end with an error or with
-# markers.
-if {$result ne {done 0}} {
-  puts "eco: $branch route ended with $result, every signal net is routed again"
-  set branch full
-  set cleared 0
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net getSigType] in {SIGNAL CLOCK} && $wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
+  # Save the database ahead of the detailed router, so that a retry in this or a new session can start from it.
+  set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
+  write_db $build_dir/6_3_eco_preroute.odb
+  puts "eco: round $round, database before detailed route written"
+
+  set branch kept
+  set rounds 0
+  set result {done 0}
+  if {[dict size $touched] > 0} {
+    set branch incremental
+    lassign [route_touched $drc_report] result rounds
+    if {$rounds > 0} {
+      set branch retry
+    }
+  } else {
+    puts "eco: nothing changed, the routes are kept"
+  }
+
+  # Repair the antennas that the stage's own routes broke again (11 nets in r13), as the stock flow's detailed-route
+  # step does: diodes beside the failing gates, then the detailed router, which keeps every wire that the diodes do
+  # not touch. The fill comes out to leave the diodes room and goes back before the route. Two rounds at most.
+  set antenna_rounds 0
+  while {$antenna_rounds < 2 && $result eq {done 0}} {
+    set failing [check_antennas]
+    puts "eco: $failing nets over the antenna ratio after the route"
+    if {$failing == 0} {
+      break
+    }
+    incr antenna_rounds
+    remove_fillers
+    if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10} message]} {
+      puts "eco: antenna round $antenna_rounds stopped in repair_antennas: $message"
+      filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+      global_connect
+      break
+    }
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    lassign [route_touched $drc_report] result retries
+    incr rounds $retries
+    puts "eco: antenna round $antenna_rounds, route ended with $result"
+  }
+
+  # Fall back to routing every net in full, from the global-route guides, when the rounds end with an error or with
+  # markers.
+  if {$result ne {done 0}} {
+    puts "eco: $branch route ended with $result, every signal net is routed again"
+    set branch full
+    set cleared 0
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {[$net getSigType] in {SIGNAL CLOCK} && $wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    puts "eco: $cleared wires cleared"
+    pin_access
+    set result [route_detailed $drc_report -no_pin_access]
+    if {[lindex $result 0] ne "done"} {
+      error "eco: full route ended with $result"
     }
   }
-  puts "eco: $cleared wires cleared"
-  pin_access
-  set result [route_detailed $drc_report -no_pin_access]
-  if {[lindex $result 0] ne "done"} {
-    error "eco: full route ended with $result"
+  set violations [lindex $result 1]
+  puts "eco: round $round, $branch route, $rounds retries, $violations violations left"
+  check_antennas -report_file $build_dir/reports/6_3_antennas.rpt
+
+  write_db $build_dir/6_3_eco.odb
+  puts "eco: database written"
+
+  # Extract the new routes only after the database is written, as in the detailed-route stage, and time both
+  # corners from them.
+  write_corner_spefs $build_dir/6_3_eco
+  read_spef -corner slow $build_dir/6_3_eco.slow.spef
+  read_spef -corner fast $build_dir/6_3_eco.fast.spef
+  report_corners "eco: round $round, after"
+
+  if {![eco_needed $round]} {
+    break
   }
 }
-set violations [lindex $result 1]
-puts "eco: $branch route, $rounds retries, $violations violations left"
-check_antennas -report_file $build_dir/reports/6_3_antennas.rpt
-
-write_db $build_dir/6_3_eco.odb
-puts "eco: database written"
-
-# Extract the new routes only after the database is written, as in the detailed-route stage, and time both
-# corners from them.
-write_corner_spefs $build_dir/6_3_eco
-read_spef -corner slow $build_dir/6_3_eco.slow.spef
-read_spef -corner fast $build_dir/6_3_eco.fast.spef
-report_corners "eco: after"

@@ -4,6 +4,12 @@ source flow/setup.tcl
 read_db $build_dir/3_pdn.odb
 read_sdc constraints/bonito_hcf.flow.sdc
 source $platform_dir/setRC.tcl
+
+# Estimate wires as the later stages do (flow/rc.tcl), at the slow corner's capacitance, which the setup repair
+# here serves. With the platform's figures the repairs reached global route 1 to 3 ns short of what it then read
+# (run r18).
+set rc_corner_scale {"" 1.12}
+source flow/rc.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -56,12 +62,14 @@ foreach region [$block getRegions] {
 }
 set core_mx [expr {($core_lx + $core_ux) / 2}]
 
-# Hang lane 0 in the west half and lane 1 in the east half of the lane region, right below the column where the
-# pion records leave the banks, at 65% density. The gap between them keeps the delay line, and the rows below them
-# the chain strip.
-set lane_top [expr {$column_ly - 10.0}]
-guide_unit lane_0 [expr {$core_lx + 10.0}] [expr {$core_mx - 30.0}] $lane_top 0.65 {{^g_lane\\?\[0\\?\]\.u_lane/}}
-guide_unit lane_1 [expr {$core_mx + 30.0}] [expr {$core_ux - 10.0}] $lane_top 0.65 {{^g_lane\\?\[1\\?\]\.u_lane/}}
+# Hang lane 0 in the west half and lane 1 in the east half of the lane region, below the column where the pion
+# records leave the banks, at 50% density and 60 um under the column's lowest channel. The gap between them keeps
+# the delay line, and the rows below them the chain strip. At 65% right under the column (r13), lane 0's nets
+# detoured round the SRAM data that cross the band there, and global route read -4.29 ns before repair; lower and
+# roomier, -1.74 ns, and -1.05 ns after repair (run r21).
+set lane_top [expr {$column_ly - 60.0}]
+guide_unit lane_0 [expr {$core_lx + 10.0}] [expr {$core_mx - 30.0}] $lane_top 0.50 {{^g_lane\\?\[0\\?\]\.u_lane/}}
+guide_unit lane_1 [expr {$core_mx + 30.0}] [expr {$core_ux - 10.0}] $lane_top 0.50 {{^g_lane\\?\[1\\?\]\.u_lane/}}
 
 # Place globally, driven by congestion. The timing-driven mode stops here in the resizer's rebuffering (RSZ-2008)
 # on a scan flop's output, as it does on other IHP designs with scan, so it stays off. The smaller step bound

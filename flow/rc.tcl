@@ -1,14 +1,17 @@
-# Bonito-HCF wire parasitics of the estimates from global routing on
+# Bonito-HCF wire parasitics of the estimates, from placement on
 
 # The platform's layer and wire figures, read from its setRC.tcl, with two changes, for each corner that
-# flow/corners.tcl defines:
+# flow/corners.tcl defines, or for the one corner of a session without them (a corner named "" in
+# rc_corner_scale, set before this file is sourced):
 # - Metal5 takes 1.923e-4 pF/um in place of the platform's 8.57e-5. Fitted net by net to the r13 routed layout
 #   and its typical extraction (runs/r18/layer_capacitance.py), Metal2 to Metal4 lie within 14% of the
 #   platform's figures and Metal5 at 2.24 times, so nets routed on Metal5 were estimated at half their load.
 # - Every capacitance is scaled as sign-off extracts the corners, from the kit's nominal rules: 1.12 at slow
 #   and 0.88 at fast. Resistances stay as the platform gives them.
 set rc_layer_capacitance {Metal5 1.923e-04}
-set rc_corner_scale {slow 1.12 fast 0.88}
+if {![info exists rc_corner_scale]} {
+  set rc_corner_scale {slow 1.12 fast 0.88}
+}
 
 proc set_corner_rc {} {
   set channel [open $::platform_dir/setRC.tcl]
@@ -43,9 +46,14 @@ proc set_corner_rc {} {
       if {[dict exists $options -capacitance]} {
         dict set options -capacitance [expr {[dict get $options -capacitance] * $scale}]
       }
-      [lindex $command 0] -corner $corner {*}$flags {*}$options
+      if {$corner eq ""} {
+        [lindex $command 0] {*}$flags {*}$options
+      } else {
+        [lindex $command 0] -corner $corner {*}$flags {*}$options
+      }
     }
   }
-  puts "rc: layer and wire figures set for [join [dict keys $::rc_corner_scale] { and }]"
+  set names [lmap corner [dict keys $::rc_corner_scale] {expr {$corner eq "" ? "the session's corner" : $corner}}]
+  puts "rc: layer and wire figures set for [join $names { and }]"
 }
 set_corner_rc

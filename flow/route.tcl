@@ -45,17 +45,22 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Repair slew, capacitance, setup and hold on the global routes, and route the changes again.
+# Repair slew, capacitance, setup and hold on the global routes, and route the changes again. The resizer
+# reroutes the nets that it changes itself; the incremental route brackets only the legalization, as in the stock
+# flow. With the bracket open through the repairs, the router stopped in run r20b on its own counter (GRT-0229, an
+# edge usage of 65535). The database before the repair is kept, to judge a placement from it.
 estimate_parasitics -global_routing
 report_corners "route: before repair"
-global_route -start_incremental
+write_db $build_dir/6_1_pre_repair.odb
 set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
 repair_design
 repair_timing -setup -skip_last_gasp -repair_tns 25
+report_corners "route: after setup repair, own estimate"
 unset_dont_use [get_lib_cells sg13g2_dlygate*]
 repair_timing -hold -hold_margin 0.03
 set_dont_use [get_lib_cells sg13g2_dlygate*]
 repair_design
+global_route -start_incremental
 detailed_placement -max_displacement {1000 200}
 
 # Keep the routes of every net that the repair did not touch. A second route from scratch in run r10 detoured

@@ -208,6 +208,15 @@ completeness only. "Not run" means the run did not reach that measurement.
      - none before repair
      - not run
      - 48% placed utilization
+   * - r21
+     - flow of the r21 record (382a9bc with its changes), from the r13 power grid
+     - Placement, tree, global route, detailed route, ECO (see the record for how far)
+     - -0.570 after detailed route, extracted (ECO stage before repair); -1.049 at global route's end
+     - -21.3 after detailed route
+     - -0.160 (fast) after detailed route
+     - 0; 0 router violations
+     - not run
+     - 57% of the core with the SRAMs after global route (3,059,353 um\ :sup:`2`)
 
 The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
 checks, r04 fenced placement (a step back, whose fences were taken out again), r05 the placement of
@@ -219,4 +228,5 @@ the ECO stage, with its sign-off runs and the pair's stopped whole runs, r14 the
 resizing in the ECO stage, r15 the trial of the lanes hung lower, neither adopted,
 r16 the lane multiplier synthesized and timed alone (described in the r15 record), r17 the trials of
 timing-driven global placement, not adopted, and r18 the wire estimate corrected to the extraction, with r19
-and r20, the lane fences judged again with it (described in the r18 record; r20a stopped in legalization).
+and r20, the lane fences judged again with it (described in the r18 record; r20a stopped in legalization), and
+r21 the corrected estimate from placement on with the r20b fences, which the flow adopts.

@@ -29,8 +29,13 @@ left no antenna net and -0.013 ns of hold. That ECO database, taken through the 
 had a whole `signoff run` of its own (commit 8750e5b, `runs/r13/signoff_r13b_excerpt.txt`): antennas now pass,
 hold is -0.013 ns on three SRAM address pins, slews and loads are fewer (45 and 22 pins at slow), setup is
 unchanged (-3.04 ns), and the NW.b1 `tool:` row reads the same 1,040 markers. Its verdict was SIGNOFF FAIL only
-because the antenna row on the pending list was stale, and that row is removed. No placement has yet closed
-setup with the corrected estimate (runs r18 to r20).
+because the antenna row on the pending list was stale, and that row is removed.
+
+Run r21 (the flow of this commit's scripts, from the r13 power grid; `runs/r21_corrected_placement.rst`) gives
+placement and the tree stage the corrected wire estimate as well, hangs both lanes 60 um under the SRAM column at
+50% density, and brackets only the legalization after the global-route repairs in an incremental route. Its
+detailed route, extracted at sign-off's slow scale, reads -0.57 ns of setup (-21.3 ns in all), against -3.07 ns
+for r13's. It has not yet had a `signoff run`, so the sign-off figures below are still r13b's.
 
 The two-copy test top was built to GDS on the r13 views, and its whole `signoff run` (configuration of commit
 92796b5) reached a verdict: SIGNOFF FAIL, with 25 groups passed. Record failed only because its pending row was
@@ -172,18 +177,23 @@ Known weaknesses, not yet fixed:
 - `make lint` reports latch warnings from the testbench's clock-gate model, and one SYNCASYNCNET warning.
 - The final database carries no extraction, so `make signoff` reads the own clock check on it from an
   estimate; the routed clock figures above come from the detailed-routed database and its extraction.
-- Placement and the tree stage still estimate wires with the platform's figures, which give Metal5 less than
-  half its extracted capacitance and every corner the nominal one; from global route on, the flow takes the
-  corrected figures of `flow/rc.tcl` and sign-off's corner scales (r18). Their repairs therefore still reach
-  global route with a smaller miss than the one that global route then reads.
-- Setup repair at global route loses most of what it gains: the repaired and legalized cells are routed again
-  round the crowded band under the SRAM column (r18: -0.804 ns on the repair's own estimate, -3.831 ns after the
-  incremental route).
+- The figures of r13b come from placement and tree stages that estimated wires with the platform's figures,
+  which give Metal5 less than half its extracted capacitance and every corner the nominal one. The flow now
+  takes the corrected figures from placement on (r21).
 - The ECO stage repairs no setup. Its routes can break antenna rules again (11 nets in r13, most of them at its
-  own hold buffers); it now runs up to two rounds of antenna repair after its detailed route, which cleared 14
-  nets in one round on the r13 detailed route (r18 record) but has not yet run in a whole pass of the flow.
-- Lane 0 is placed in the band under the SRAM column, where the SRAMs' data buses cross on Metal5. Its nets
-  detour there (one 150 um connection of the worst path is routed over about 790 um, as its global-route guides
+  own hold buffers); it runs up to two rounds of antenna repair after its detailed route. Its repairs are
+  estimated on the old extraction, and their new routes miss again: on the r13 detailed route the first round
+  left -0.301 ns of hold at fast, 45 slew and 19 load violations on its own extraction (r13c), so the stage now
+  repairs in up to two rounds, each from the last one's extraction.
+- The ECO stage buffers register clock pins whose slew at slow exceeds 0.18 ns. In r21 that put a buffer before
+  23 of the west chain port registers, which the tree stage hangs on a short branch of their own, so their
+  clock arrives later by that buffer's delay.
+- Setup repair at global route lost most of what it gained with r13's placement, because the repaired and
+  legalized cells were routed again round the crowded band under the SRAM column (r18: -0.804 ns on the repair's
+  own estimate, -3.831 ns after the incremental route). With r21's placement it keeps it (-0.981 ns, then
+  -1.049 ns), but the worst endpoints are still in lane 0.
+- Lane 0 is placed below the SRAM column, where the SRAMs' data buses cross on Metal5 (60 um lower since r21).
+  In r13 its nets detoured there (one 150 um connection of the worst path is routed over about 790 um, as its global-route guides
   already show), and the detailed router could not route a resizing ECO there (r14).
 
 ## Tools
