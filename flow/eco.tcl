@@ -153,7 +153,9 @@ proc route_touched {drc_report} {
 # Drive each register clock pin whose slew is over the limit (in ns) through a buffer of its own, beside the
 # register. The tree builder hangs a few registers on trunk nets far from their drivers: in r13b ten clock pins had
 # up to 709 ps of slew at typical, against 150 ps, the worst 818 um from its driver. The limit is taken at the slow
-# corner, where slews are larger. Return the nets that changed, by name.
+# corner, where slews are larger. The new net is not named after its buffer: the SPEF reader takes the internal
+# nodes of such a net for pins of the cell (STA-1652, run r13c) and loses its wires. Return the nets that
+# changed, by name.
 proc buffer_slow_clock_pins {limit} {
   set block [ord::get_db_block]
   set changed [dict create]
@@ -171,7 +173,7 @@ proc buffer_slow_clock_pins {limit} {
     }
     set name eco_clock_buffer_$index
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$buffer findITerm X] connect $output
     lassign [$inst getLocation] x y
@@ -181,7 +183,7 @@ proc buffer_slow_clock_pins {limit} {
     $iterm connect $output
     [$buffer findITerm A] connect $net
     dict set changed [$net getName] $net
-    dict set changed $name $output
+    dict set changed ${name}_net $output
     puts [format "eco: clock pin %s, %.3f ns of slew on %s, driven through %s" [get_full_name $pin] $slew \
       [$net getName] $name]
   }
@@ -222,15 +224,18 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
   }
 
-  # Buffer the register clock pins with too much slew, before the repairs see them.
-  set clock_nets [buffer_slow_clock_pins 0.18]
-  puts "eco: round $round, [dict size $clock_nets] clock nets changed"
-
   # Repair slew, capacitance and hold, then the slews and loads that the hold buffers leave: in r13b the delay cells
   # on the SRAM address nets left 45 pins over their slew limit at sign-off's slow corner. Setup is left to the
   # global-route stage: the nets that setup repair adds here have no parasitics in the old extraction, and on the
   # r07 database its -0.483 ns read -1.600 ns once the new routes were extracted.
   global_route -start_incremental
+
+  # Buffer the register clock pins with too much slew, before the repairs see them. The incremental route is
+  # open first, so that the router knows the new nets: in r21, where they were made before it, ten of them were
+  # left partly routed (sign-off's parasitics check), the likeliest cause being that the router never saw them.
+  set clock_nets [buffer_slow_clock_pins 0.18]
+  puts "eco: round $round, [dict size $clock_nets] clock nets changed"
+
   set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
   repair_design
   unset_dont_use [get_lib_cells sg13g2_dlygate*]

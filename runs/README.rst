@@ -209,12 +209,12 @@ completeness only. "Not run" means the run did not reach that measurement.
      - not run
      - 48% placed utilization
    * - r21
-     - flow of the r21 record (382a9bc with its changes), from the r13 power grid
-     - Placement, tree, global route, detailed route, ECO (see the record for how far)
-     - -0.570 after detailed route, extracted (ECO stage before repair); -1.049 at global route's end
-     - -21.3 after detailed route
-     - -0.160 (fast) after detailed route
-     - 0; 0 router violations
+     - 6b1773f, from the r13 power grid
+     - Placement to GDS, and a ``signoff run --only`` of the timing and layout groups
+     - -0.180 (sign-off, slow); -0.570 after detailed route, extracted; -1.049 at global route's end
+     - -2.37 (sign-off)
+     - met (sign-off, worst +0.028)
+     - 0; 0 router violations; 0 antenna nets; 10 open ECO clock-buffer nets
      - not run
      - 57% of the core with the SRAMs after global route (3,059,353 um\ :sup:`2`)
 

@@ -67,10 +67,10 @@ Slow corner unless marked; ns.
      - -3.066 / -99.5; hold -0.187 (fast)
      - not reached
      - -0.570 / -21.3; hold -0.160 (fast)
-   * - Sign-off
-     - -3.037 / 70.2 (r13b)
+   * - Sign-off, setup WNS / TNS
+     - -3.037 / 70.2 on 113 endpoints (r13b, whole run)
      - not reached
-     - see below
+     - -0.180 / 2.37 on 26 endpoints (partial run, below)
 
 The global-route stage took 27 minutes (r13: about 60 to 90), left no overflow, and repaired 282 antenna
 violations to none in seven iterations; the design area after it is 3,059,353 um\ :sup:`2` with the SRAMs
@@ -79,3 +79,90 @@ violations to none in seven iterations; the design area after it is 3,059,353 um
 The lower and roomier lane fences, with the repair judged on the estimate that global route then reads, keep
 what the repair gains: the detailed-routed miss is -0.57 ns, against -3.07 ns for r13's. The worst endpoints at
 global route are still in lane 0 (``u_cross_right/g_multiply.g_digit[0].partial[20]``).
+
+The ECO stage on r21
+--------------------
+
+The ECO stage ran at eight threads on r21's detailed route, in two rounds (the second because the first left
+hold and slew misses on its own extraction). It buffered the clock pins of 23 west chain port registers, whose
+short branch gave them 0.18 to 0.21 ns of slew at slow, and routed each round to no router violation and no
+antenna net:
+
+.. code-block:: text
+
+   eco: before: slow  setup WNS -0.570 TNS -21.3  hold WNS -0.057 TNS -0.2
+   eco: before: fast  setup WNS 0.000 TNS 0.0  hold WNS -0.160 TNS -2.1
+   eco: round 1, 393 new or resized cells
+   eco: round 1, 128 diodes, 2851 nets routed again
+   eco: round 1, after: slow  setup WNS -0.550 TNS -20.9  hold WNS -0.027 TNS -0.0
+   eco: round 1, after: fast  setup WNS 0.000 TNS 0.0  hold WNS -0.036 TNS -0.1
+   eco: round 1 left hold WNS -0.036 ns, 8 slew and 3 load violations
+   eco: round 2, 62 new or resized cells
+   eco: round 2, 1 diodes, 2158 nets routed again
+   eco: round 2, after: slow  setup WNS -0.554 TNS -21.1  hold WNS 0.000 TNS 0.0
+   eco: round 2, after: fast  setup WNS 0.000 TNS 0.0  hold WNS 0.000 TNS 0.0
+   eco: round 2 left hold WNS 0.028 ns, 8 slew and 3 load violations
+
+As in r13c, the slews and loads that the stage's own extraction shows were not repaired by its
+``repair_design``. The routed layout after the detailed route is ``doc/images/routed_r21.png``.
+
+Sign-off of r21, timing and layout groups
+-----------------------------------------
+
+The final stage and the GDS followed (flow of commit 6b1773f), and ``signoff run --only placement,routing,
+antenna,parasitics,corners,slack,clocks,electrical`` ran on them at twelve jobs
+(``runs/r21/signoff_timing_excerpt.txt``). The other groups, drc and lvs among them, did not run on r21.
+
+- Setup at slow in ``func``: -0.180 ns on 26 of 35,424 endpoints, 2.37 ns in all, the worst from
+  ``u_registers/increment[3]`` to ``u_registers/g_counter[3].counter_value[31]``; lane 0 is no longer the worst.
+  Every other mode and corner meets setup, and hold is met everywhere (worst +0.028 ns).
+- Placement, antennas and corners pass. Port skew and clock slew pass in every mode and corner; the clocks group
+  failed only on its pending row, which r13b's figures had written and which is now removed.
+- Slews: 8 pins at slow (worst ``u_builder/_10303_/A1``, 2.615 ns against 2.507 ns) and 2 at typical and fast
+  (the Lambda store SRAM's ``A_WEN`` and ``A_ADDR[3]``); loads: 3 bank read-data registers at slow (up to
+  323.1 fF against 300 fF).
+- Routing fails on opens, and parasitics on partial extraction, of the same ten nets: nets of the ECO stage's
+  new clock buffers, between a buffer and its chain port register (for example ``eco_clock_buffer_22_net``, whose
+  register pin does not reach the buffer's output). The stage made those nets before it opened its incremental
+  route, so the likeliest cause is that the router never had them as changed nets. The stage now opens the
+  incremental route first; r21 has not been routed again with that change, so its timing near those ten
+  registers is not to be trusted either.
+
+The own clock check on r21's detailed-routed database (``runs/r21/check_clock_route_excerpt.txt``) reads an
+insertion delay of 4.195 ns and a skew of 1.335 ns against 2.7 and 0.6 ns, and every SRAM clocked up to 0.38 to
+0.81 ns ahead of some of its channel registers, against 0.3 ns.
+
+The ECO stage in rounds, on the r13 detailed route (r13c)
+---------------------------------------------------------
+
+The changed ECO stage first ran on the r13 detailed-routed database, the input of r13b, in a folder of its own
+at seven threads (run r13c), to see its rounds before r21 reached them. Its log, in the flow's own timing of the
+stage's extraction with sign-off's scales:
+
+.. code-block:: text
+
+   eco: before: slow  setup WNS -3.066 TNS -99.5  hold WNS -0.186 TNS -1.0
+   eco: before: fast  setup WNS 0.000 TNS 0.0  hold WNS -0.187 TNS -5.6
+   eco: round 1, 17 clock nets changed
+   eco: round 1, after repair, on the old extraction: fast  setup WNS 0.000 TNS 0.0  hold WNS 0.000 TNS 0.0
+   eco: round 1, 370 new or resized cells
+   eco: round 1, 140 diodes, 2842 nets routed again
+   eco: round 1, after: slow  setup WNS -3.041 TNS -94.9  hold WNS -0.111 TNS -0.1
+   eco: round 1, after: fast  setup WNS 0.000 TNS 0.0  hold WNS -0.301 TNS -2.4
+   eco: round 1 left hold WNS -0.301 ns, 45 slew and 19 load violations
+   eco: round 2, 54 new or resized cells
+   eco: round 2, 7 diodes, 2142 nets routed again
+   eco: round 2, after: slow  setup WNS -3.040 TNS -94.6  hold WNS 0.000 TNS 0.0
+   eco: round 2, after: fast  setup WNS 0.000 TNS 0.0  hold WNS 0.000 TNS 0.0
+   eco: round 2 left hold WNS 0.030 ns, 45 slew and 19 load violations
+
+Both rounds routed to no router violation and, after their antenna rounds, no antenna net. The first round's
+hold repair, judged on the old wires and with twelve new clock buffers that delay their registers' clocks, left
+-0.301 ns of hold once its routes were extracted; the second round, from that extraction, left none. The slews
+and loads did not move: the 45 slews (the SRAM address and data inputs, and one net of lane 0's multiplier at
+2.63 ns against 2.51 ns) and 19 loads (the banks' read-data registers, up to 0.40 pF against 0.30 pF) that the
+stage's own timing shows are the ones that sign-off showed on r13b, and neither round's ``repair_design`` repaired
+them, so it does not see them on this extraction. That is open. The flow's timing also warned (STA-1652) that
+the SPEF's internal nodes of the new clock buffers' nets, which were named after their buffers, were read as
+pins of the buffers; the stage now names those nets apart (the final stage already renamed them, so sign-off is
+not affected). r13c was not taken further: its setup is r13's.

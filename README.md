@@ -10,7 +10,8 @@ passes through all eight copies of a row. Registers sit behind an AXI4-Lite port
 ![Routed layout](doc/images/routed.png)
 
 *Routed layout of run r13 (commit 46f9b15), 2,081.76 x 2,600.64 um core. SRAMs in the north-west column,
-TopMetal1 supply pins running north to south, the two lanes in the band below the column.*
+TopMetal1 supply pins running north to south, the two lanes in the band below the column. The detailed route of
+run r21 (flow of commit 6b1773f), with both lanes lower and in taller fences, is `doc/images/routed_r21.png`.*
 
 **Status: not signed off. RTL frozen at commit e9a371e.** The block has been routed to GDS three times (r07,
 r10, r13). Run r13 (flow of commit 46f9b15) is the first full pass with the ECO stage, rebuilt from synthesis.
@@ -31,11 +32,18 @@ hold is -0.013 ns on three SRAM address pins, slews and loads are fewer (45 and 
 unchanged (-3.04 ns), and the NW.b1 `tool:` row reads the same 1,040 markers. Its verdict was SIGNOFF FAIL only
 because the antenna row on the pending list was stale, and that row is removed.
 
-Run r21 (the flow of this commit's scripts, from the r13 power grid; `runs/r21_corrected_placement.rst`) gives
-placement and the tree stage the corrected wire estimate as well, hangs both lanes 60 um under the SRAM column at
-50% density, and brackets only the legalization after the global-route repairs in an incremental route. Its
-detailed route, extracted at sign-off's slow scale, reads -0.57 ns of setup (-21.3 ns in all), against -3.07 ns
-for r13's. It has not yet had a `signoff run`, so the sign-off figures below are still r13b's.
+Run r21 (`runs/r21_corrected_placement.rst`, flow of commit 6b1773f, from the r13 power grid) gives placement and
+the tree stage the corrected wire estimate as well, hangs both lanes 60 um under the SRAM column at 50% density,
+brackets only the legalization after the global-route repairs in an incremental route, and repairs in up to two
+ECO rounds. It was taken to GDS, and a `signoff run --only` of the timing and layout groups (placement, routing,
+antenna, parasitics, corners, slack, clocks, electrical; `runs/r21/signoff_timing_excerpt.txt`) reads setup
+-0.180 ns at slow on 26 endpoints (2.37 ns in all; worst in the register block's counters, no longer in a lane),
+against -3.037 ns on 113 for r13b. Hold, port skew and clock slew pass in every mode and corner; antennas and
+placement pass; slews are over on 8 pins at slow and 2 at typical and fast, and loads on 3. Parasitics fail: ten
+of the ECO stage's new clock-buffer nets are only partly routed, because the stage made them before it opened
+its incremental route, so the router most likely never saw them. The stage now opens it first; r21 is not
+rebuilt with that change yet, and has had no whole run. The whole-run figures below are therefore still r13b's
+where a row says so.
 
 The two-copy test top was built to GDS on the r13 views, and its whole `signoff run` (configuration of commit
 92796b5) reached a verdict: SIGNOFF FAIL, with 25 groups passed. Record failed only because its pending row was
@@ -61,12 +69,12 @@ Each figure names its run and commit; the runs are described in `runs/`.
 | Placed utilization | 56% planned | 49.43% (r09); 48.27% on the frozen outline (r11); 48% (r13) | r09, r11, r13 |
 | Core aspect (height / width) | 1.25 | 1.2493 (2,081.76 x 2,600.64 um, frozen) | commit 59ffd9b |
 | Standard-cell area after routing | fixes the outline at 56% | 2,560,435 um2 in r10, which froze the outline; 2,580,360 um2 in r13 | r10, r13 sign-off |
-| Clock insertion delay / skew, slow corner, tree stage | at most 2.7 ns / 0.6 ns | 3.900 ns / 0.941 ns (missed; r10: 3.373 ns / 0.542 ns) | r13, tree stage log |
-| Clock insertion delay / skew, slow corner, routed and extracted | at most 2.7 ns / 0.6 ns | 4.196 ns / 1.420 ns (missed; r10: 4.731 ns / 2.256 ns) | r13, own clock check on the detailed-routed database |
-| Routed setup WNS, `func`, slow corner, extracted | 0 ns | -3.037 ns, 113 endpoints (missed; r13: -3.016 ns; r10: -5.034 ns) | r13b sign-off, commit 8750e5b |
-| Routed hold WNS, all modes and corners | 0 ns | -0.013 ns, three endpoints at fast (missed; r13: -0.032 ns; r10: -0.712 ns) | r13b sign-off, commit 8750e5b |
-| Setup WNS at global route with the corrected wire estimate, slow corner | 0 ns | -3.229 ns after repair on the r13 tree (r13 with the platform's figures: -1.055 ns); -1.828 ns before repair with lanes lower at 50% (r20b) | r18, r20b, flow of the r18 record |
-| Global-route overflow / router violations / antenna nets | 0 / 0 / 0 | 0 / 0 / 0 (r13: 11; r10: 29) | r13b sign-off, commit 8750e5b |
+| Clock insertion delay / skew, slow corner, tree stage | at most 2.7 ns / 0.6 ns | 3.848 ns / 0.622 ns in r21 (missed); r13: 3.900 ns / 0.941 ns; r10: 3.373 ns / 0.542 ns | r21 and r13, tree stage logs |
+| Clock insertion delay / skew, slow corner, routed and extracted | at most 2.7 ns / 0.6 ns | 4.195 ns / 1.335 ns in r21 (missed); r13: 4.196 ns / 1.420 ns; r10: 4.731 ns / 2.256 ns | r21 and r13, own clock check on the detailed-routed database |
+| Routed setup WNS, `func`, slow corner, extracted | 0 ns | -0.180 ns, 26 endpoints, 2.37 ns in all (missed; partial run, ten clock nets partly routed); r13b whole run: -3.037 ns, 113 endpoints (r13: -3.016 ns; r10: -5.034 ns) | r21 `signoff run --only`, commit 6b1773f; r13b sign-off, commit 8750e5b |
+| Routed hold WNS, all modes and corners | 0 ns | met in r21 (partial run); r13b whole run: -0.013 ns, three endpoints at fast (r13: -0.032 ns; r10: -0.712 ns) | r21 `signoff run --only`, commit 6b1773f; r13b sign-off, commit 8750e5b |
+| Setup WNS at global route with the corrected wire estimate, slow corner | 0 ns | -1.049 ns at the stage's end with the estimate from placement on and the lanes lower at 50% (r21); -3.229 ns after repair on the r13 tree (r18) | r21, flow of commit 6b1773f; r18 |
+| Global-route overflow / router violations / antenna nets / open nets | 0 / 0 / 0 / 0 | r21 (partial run): 0 / 0 / 0 / 10 open ECO clock-buffer nets; r13b: 0 / 0 / 0 / 0 (r13: 11 antenna nets; r10: 29) | r21 `signoff run --only`, commit 6b1773f; r13b sign-off, commit 8750e5b |
 | Static IR drop, inside the macro | at most 2% a rail | passed | r13 sign-off |
 | LVS of the GDS | clean | passed | r13 sign-off |
 | DRC of the GDS, the kit's main and extra rules | clean | 1,040 NW.b1 markers, all inside the SRAM outlines (tool row); others clean | r13 sign-off (r10 the same) |
@@ -91,7 +99,8 @@ Closed:
   whose runs pass on the RTL together with the mutant and coverage checks of `signoff`, in CI.
 - Constraints for the `func` and `shift` modes (`constraints/`), synthesis with ORFS, and the project's own
   floorplan, power-grid, placement, scan, port-buffer, clock-tree, routing, ECO and final stages (`flow/`), with
-  the GDS from `make gds`. Placement meets the -0.36 ns goal in CI (runs r09 and r11) and in r13. The ECO stage
+  the GDS from `make gds`. Placement met the -0.36 ns goal in CI (runs r09 and r11) and in r13 with the platform's wire figures; with
+  the corrected estimate of the current flow it reads -0.44 ns (r21), a goal that is not met. The ECO stage
   ran as part of the flow in r13 and routed its changes to no violation.
 - The outline, frozen from the routed area of r10 (2,081.76 x 2,600.64 um).
 - The two-copy test top `bonito_pair` (RTL, testbench, flow to GDS on routed views, sign-off configuration),
@@ -105,27 +114,17 @@ Closed:
   bad input.
 
 Open (each is listed with its figure in `signoff/pending`):
-- Timing of the routed block in r13b: setup -3.04 ns at slow (113 endpoints, worst in a lane's dot product),
-  hold -0.013 ns at three SRAM address pins, and slews and read-data loads over their limits (r13 also had 11
-  antenna nets, which the ECO stage's new antenna rounds cleared in r13b). The flow repairs setup only at global route, where r13
-  read -1.06 ns, and the ECO stage runs one round of antenna repair. The worst paths lie in lane 0, whose nets
-  the global router turns up to 270 um aside around the crowded band under the SRAM column (run r14 record).
-  Resizing on the routed database took the setup reading from -3.07 ns to -1.10 ns on the old wires in the r14
-  trial, but its detailed route in that band did not converge, so the trial was not adopted. Hanging the lanes
-  60 um lower (r15) removed the detours but not the miss at global route (-1.64 ns against -1.30 ns): the worst
-  lane 0 paths are the multiplier's final addition, 30 gates and 6.7 ns after placement, where the whole
-  multiplier synthesized alone times at 2.9 ns without wires (r16): the loss is in the placed wires of
-  single-drive gates. Timing-driven placement (r17) read -0.08 ns after placement but -1.37 ns at the tree
-  stage's end, against -0.66 ns for r13, and was not adopted. Run r18 found why global route read 2 ns less
-  than sign-off: the platform's wire figures give Metal5 0.086 fF/um where the extraction of this layout gives
-  0.192, and the flow timed every corner at nominal capacitance. From global route on the flow now takes the
-  fitted figure and sign-off's corner scales, and its global route of the r13 tree reads -3.23 ns, close to
-  sign-off's -3.02 ns. With that estimate, lanes hung 60 um lower at 50% density (r20b) reach global route with
-  the smallest miss (-1.83 ns before repair, against -4.29 ns for r13's placement), but no placement has yet
-  come through the stage's setup repair (r19 congested, r20b stopped in the router, GRT-0229).
-- Clock insertion delay (3.90 ns at the tree stage, 4.20 ns routed) and routed skew (1.42 ns); 294 port
-  registers more than 0.5 ns from the mean clock arrival, and clock slew over 150 ps on ten register pins at
-  typical.
+- Timing of the routed block. The last whole run (r13b) missed setup by 3.04 ns (113 endpoints, lane 0's dot
+  product), hold by 0.013 ns at three SRAM address pins, and had 45 slews and 22 read-data loads over their
+  limits. Lane 0's nets detoured round the crowded band under the SRAM column (r14 record), and the flow's
+  estimate gave Metal5 half its extracted capacitance until r18. With the corrected estimate from placement on and
+  the lanes 60 um lower at 50% density (r21), the partial run reads -0.180 ns on 26 endpoints, worst in the
+  register block's counters; 8 slews and 3 loads remain, which the ECO stage's `repair_design` does not see on
+  its own extraction (r13c, r21). r21 still has ten partly routed ECO clock nets (parasitics), and no whole run.
+- Clock insertion delay (3.85 ns at r21's tree stage, against the own target of 2.7 ns; 3.90 ns in r13, 4.20 ns
+  routed) and r13's routed skew (1.42 ns). In r13b about 1.06 ns of the insertion is a chain of nine delay buffers
+  that the tree builder put at the root of the register tree. In r13b 294 port registers were more than 0.5 ns from
+  the mean clock arrival and ten register clock pins had too much slew; in r21's partial run both pass.
 - DRC of the block reads NW.b1 markers inside the kit's SRAMs, which the check strips of their taps (a `tool:`
   row). The same well rules on the pair's GDS, where the block's layout holds the SRAMs, read no NW.b1 marker.
   Because of the block's failure, the pair's LVS cannot take the block as clean.
