@@ -190,6 +190,78 @@ proc buffer_slow_clock_pins {limit} {
   return $changed
 }
 
+# Strengthen the drivers of the pins over their slew or load limit on the extraction that is loaded, at the slow and
+# fast corners. repair_design judges the nets by wire-load models here (EST-0027: the extraction is read, not
+# estimated), and on r21's ECO database it found 5 of the 8 slews and left all 8, and the 3 loads. A driver with a
+# stronger cell of the same function in the library takes it: the next size for a gate or register, two sizes up
+# for a buffer or inverter. Any other driver gets a buffer of its own beside it, which takes over all its loads.
+# On r21's ECO database, with its extraction read again after the change, no slew or load was left. Return the
+# number of drivers changed.
+proc strengthen_drivers {} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach scene {slow fast} {
+    foreach check {max_slew max_capacitance} {
+      set text [sta::redirect_string_begin]
+      report_check_types -$check -violators -scene $scene
+      set text [sta::redirect_string_end]
+      foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+          lappend pins $name
+        }
+      }
+    }
+  }
+  set drivers [dict create]
+  foreach name [lsort -unique $pins] {
+    set net [get_nets -of_objects [get_pins $name]]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      dict set drivers [get_full_name $driver] [get_full_name $net]
+    }
+  }
+  set index 0
+  set changed 0
+  dict for {driver net_name} $drivers {
+    set cell [get_cells -of_objects [get_pins $driver]]
+    set master [get_property $cell ref_name]
+    set target {}
+    if {[regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} $master -> family size]} {
+      set sizes {1 2 4 8 16}
+      set at [lsearch $sizes $size]
+      set target ${family}_[lindex $sizes [expr {min($at + 2, [llength $sizes] - 1)}]]
+      if {$target eq $master} {
+        set target {}
+      }
+    } elseif {[regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+      set next ${family}_[expr {$size * 2}]
+      if {[get_lib_cells -quiet $next] ne ""} {
+        set target $next
+      }
+    }
+    if {$target ne ""} {
+      replace_cell $cell $target
+      puts "eco: driver [get_full_name $cell] of $net_name, $master made $target"
+      incr changed
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      puts "eco: driver [get_full_name $cell] of $net_name, $master, left as it is"
+      continue
+    }
+    while {[$block findInst eco_drive_buffer_$index] ne "NULL"} {
+      incr index
+    }
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -location [list [expr {double($x) / $dbu}] \
+      [expr {double($y) / $dbu}]] -buffer_name eco_drive_buffer_$index -net_name eco_drive_net_$index
+    puts "eco: driver [get_full_name $cell] of $net_name, $master, buffered through eco_drive_buffer_$index"
+    incr changed
+  }
+  return $changed
+}
+
 # Return whether another round is needed: hold, slew or load still missed on the new extraction.
 proc eco_needed {round} {
   set hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
@@ -224,11 +296,18 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
   }
 
-  # Repair slew, capacitance and hold, then the slews and loads that the hold buffers leave: in r13b the delay cells
-  # on the SRAM address nets left 45 pins over their slew limit at sign-off's slow corner. Setup is left to the
-  # global-route stage: the nets that setup repair adds here have no parasitics in the old extraction, and on the
-  # r07 database its -0.483 ns read -1.600 ns once the new routes were extracted.
+  # Repair setup by resizing alone, then slew, capacitance and hold, then the slews and loads that the hold buffers
+  # leave: in r13b the delay cells on the SRAM address nets left 45 pins over their slew limit at sign-off's slow
+  # corner. Setup repair here neither buffers nor swaps pins: a resized cell keeps its nets and their extracted
+  # wires, while the nets that buffering adds have no parasitics in the old extraction (on the r07 database its
+  # -0.483 ns read -1.600 ns once the new routes were extracted). On r21's ECO database, resizing 51 cells took the
+  # slow corner's clk paths from -0.180 ns to -0.152 ns and their total from 2.9 ns to 0.4 ns on that extraction,
+  # and left -0.167 ns of hold at fast, which the hold repair below takes.
   global_route -start_incremental
+  set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -setup_margin 0.05
+  report_corners "eco: round $round, after resizing for setup, on the old extraction"
+  puts "eco: round $round, [strengthen_drivers] drivers strengthened"
 
   # Buffer the register clock pins with too much slew, before the repairs see them. The incremental route is
   # open first, so that the router knows the new nets: in r21, where they were made before it, ten of them were
@@ -236,7 +315,6 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set clock_nets [buffer_slow_clock_pins 0.18]
   puts "eco: round $round, [dict size $clock_nets] clock nets changed"
 
-  set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
   repair_design
   unset_dont_use [get_lib_cells sg13g2_dlygate*]
   repair_timing -hold -hold_margin 0.03
