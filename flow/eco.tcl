@@ -296,18 +296,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
   }
 
-  # Repair setup by resizing alone, then slew, capacitance and hold, then the slews and loads that the hold buffers
-  # leave: in r13b the delay cells on the SRAM address nets left 45 pins over their slew limit at sign-off's slow
-  # corner. Setup repair here neither buffers nor swaps pins: a resized cell keeps its nets and their extracted
-  # wires, while the nets that buffering adds have no parasitics in the old extraction (on the r07 database its
-  # -0.483 ns read -1.600 ns once the new routes were extracted). On r21's ECO database, resizing 51 cells took the
-  # slow corner's clk paths from -0.180 ns to -0.152 ns and their total from 2.9 ns to 0.4 ns on that extraction,
-  # and left -0.167 ns of hold at fast, which the hold repair below takes.
+  # Repair slew, capacitance and hold, then the slews and loads that the hold buffers leave: in r13b the delay cells
+  # on the SRAM address nets left 45 pins over their slew limit at sign-off's slow corner.
   global_route -start_incremental
-  set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
-  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -setup_margin 0.05
-  report_corners "eco: round $round, after resizing for setup, on the old extraction"
-  puts "eco: round $round, [strengthen_drivers] drivers strengthened"
 
   # Buffer the register clock pins with too much slew, before the repairs see them. The incremental route is
   # open first, so that the router knows the new nets: in r21, where they were made before it, ten of them were
@@ -315,11 +306,22 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set clock_nets [buffer_slow_clock_pins 0.18]
   puts "eco: round $round, [dict size $clock_nets] clock nets changed"
 
+  set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
   repair_design
   unset_dont_use [get_lib_cells sg13g2_dlygate*]
   repair_timing -hold -hold_margin 0.03
   set_dont_use [get_lib_cells sg13g2_dlygate*]
   repair_design
+
+  # Resize for setup last, without buffering or pin swaps, so that each resized cell keeps its nets and their
+  # extracted wires. Buffered nets have no parasitics in the old extraction: on the r07 database setup repair's
+  # -0.483 ns read -1.600 ns once its new routes were extracted. On r21's ECO database, resizing 51 cells took the
+  # clk paths at slow from -0.180 ns to -0.152 ns and their total from 2.9 ns to 0.4 ns. A repair_design after
+  # it stopped with RSZ-0074, since the resized pins had left their nets' global routes, so none follows, and
+  # the hold that the larger cells may lose is left to the next round.
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -setup_margin 0.05
+  report_corners "eco: round $round, after resizing for setup, on the old extraction"
+  puts "eco: round $round, [strengthen_drivers] drivers strengthened"
   report_corners "eco: round $round, after repair, on the old extraction"
 
   # Free the new and resized cells and legalize them among the locked ones.
