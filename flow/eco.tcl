@@ -313,15 +313,24 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set_dont_use [get_lib_cells sg13g2_dlygate*]
   repair_design
 
-  # Resize for setup last, without buffering or pin swaps, so that each resized cell keeps its nets and their
-  # extracted wires. Buffered nets have no parasitics in the old extraction: on the r07 database setup repair's
-  # -0.483 ns read -1.600 ns once its new routes were extracted. On r21's ECO database, resizing 51 cells took the
-  # clk paths at slow from -0.180 ns to -0.152 ns and their total from 2.9 ns to 0.4 ns. A repair_design after
-  # it stopped with RSZ-0074, since the resized pins had left their nets' global routes, so none follows, and
-  # the hold that the larger cells may lose is left to the next round.
+  # Resize for setup, without buffering or pin swaps, so that each resized cell keeps its nets and their extracted
+  # wires. Buffered nets have no parasitics in the old extraction: on the r07 database setup repair's -0.483 ns read
+  # -1.600 ns once its new routes were extracted. On r21's ECO database, resizing 51 cells took the clk paths at
+  # slow from -0.180 ns to -0.152 ns and their total from 2.9 ns to 0.4 ns. A repair_design after it stopped with
+  # RSZ-0074, since the resized pins had left their nets' global routes, so none follows.
+  # Keep the delay cells out of it: on r21 it made a hold cell on the aresetn bypass a buffer for the flow's
+  # merged reset budget, and lost 0.17 ns of removal at fast.
+  set delay_cells [get_cells -quiet -filter "ref_name =~ sg13g2_dlygate*"]
+  set_dont_touch $delay_cells
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -setup_margin 0.05
+  unset_dont_touch $delay_cells
   report_corners "eco: round $round, after resizing for setup, on the old extraction"
   puts "eco: round $round, [strengthen_drivers] drivers strengthened"
+
+  # Repair the hold that the larger cells lose.
+  unset_dont_use [get_lib_cells sg13g2_dlygate*]
+  repair_timing -hold -hold_margin 0.03
+  set_dont_use [get_lib_cells sg13g2_dlygate*]
   report_corners "eco: round $round, after repair, on the old extraction"
 
   # Free the new and resized cells and legalize them among the locked ones.
