@@ -217,6 +217,16 @@ completeness only. "Not run" means the run did not reach that measurement.
      - 0; 0 router violations; 0 antenna nets; 10 open ECO clock-buffer nets
      - not run
      - 57% of the core with the SRAMs after global route (3,059,353 um\ :sup:`2`)
+   * - r22
+     - 6b1773f tree stage, three trials from the r21 scan database (t1 to t3)
+     - Tree stage; t2 also through global route
+     - -0.879 at the tree stage's end with every clock gate split into copies of eight (t2; r21 -0.902); -1.003 at
+       global route's end (t2; r21 -1.049)
+     - -33.3 (t2, tree stage); -63.1 (t2, global route)
+     - met at the tree stage; -0.198 at fast at global route's end (t2)
+     - 0 (t2)
+     - not run
+     - not measured
 
 The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
 checks, r04 fenced placement (a step back, whose fences were taken out again), r05 the placement of
@@ -229,4 +239,5 @@ resizing in the ECO stage, r15 the trial of the lanes hung lower, neither adopte
 r16 the lane multiplier synthesized and timed alone (described in the r15 record), r17 the trials of
 timing-driven global placement, not adopted, and r18 the wire estimate corrected to the extraction, with r19
 and r20, the lane fences judged again with it (described in the r18 record; r20a stopped in legalization), and
-r21 the corrected estimate from placement on with the r20b fences, which the flow adopts.
+r21 the corrected estimate from placement on with the r20b fences, which the flow adopts, and r22 the clock tree
+trials on r21's scan database.
