@@ -262,14 +262,47 @@ proc strengthen_drivers {} {
   return $changed
 }
 
-# Return whether another round is needed: hold, slew or load still missed on the new extraction.
-proc eco_needed {round} {
+# Repair the antennas that the stage's own routes broke again (11 nets in r13), as the stock flow's detailed-route
+# step does: diodes beside the failing gates, then the detailed router, which keeps every wire that the diodes do
+# not touch. The fill comes out to leave the diodes room and goes back before the route. Two rounds at most.
+# Return the route's result and the router's retries.
+proc repair_routed_antennas {drc_report result} {
+  set rounds 0
+  set antenna_rounds 0
+  while {$antenna_rounds < 2 && $result eq {done 0}} {
+    set failing [check_antennas]
+    puts "eco: $failing nets over the antenna ratio after the route"
+    if {$failing == 0} {
+      break
+    }
+    incr antenna_rounds
+    remove_fillers
+    if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10} message]} {
+      puts "eco: antenna round $antenna_rounds stopped in repair_antennas: $message"
+      filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+      global_connect
+      break
+    }
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    lassign [route_touched $drc_report] result retries
+    incr rounds $retries
+    puts "eco: antenna round $antenna_rounds, route ended with $result"
+  }
+  return [list $result $rounds]
+}
+
+# Return whether another round is needed: hold, slew or load still missed on the new extraction, or antenna nets
+# left.
+proc eco_needed {round antenna_nets} {
   set hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
     [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e9}]
   set slews [sta::max_slew_violation_count]
   set loads [sta::max_capacitance_violation_count]
-  puts [format "eco: round %d left hold WNS %.3f ns, %d slew and %d load violations" $round $hold $slews $loads]
-  return [expr {$hold < 0.0 || $slews > 0 || $loads > 0}]
+  puts [format "eco: round %d left hold WNS %.3f ns, %d slew and %d load violations, %d antenna nets" $round $hold \
+    $slews $loads $antenna_nets]
+  return [expr {$hold < 0.0 || $slews > 0 || $loads > 0 || $antenna_nets > 0}]
 }
 
 # time both corners from the routed wires, each with sign-off's scale
@@ -408,31 +441,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     puts "eco: nothing changed, the routes are kept"
   }
 
-  # Repair the antennas that the stage's own routes broke again (11 nets in r13), as the stock flow's detailed-route
-  # step does: diodes beside the failing gates, then the detailed router, which keeps every wire that the diodes do
-  # not touch. The fill comes out to leave the diodes room and goes back before the route. Two rounds at most.
-  set antenna_rounds 0
-  while {$antenna_rounds < 2 && $result eq {done 0}} {
-    set failing [check_antennas]
-    puts "eco: $failing nets over the antenna ratio after the route"
-    if {$failing == 0} {
-      break
-    }
-    incr antenna_rounds
-    remove_fillers
-    if {[catch {repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10} message]} {
-      puts "eco: antenna round $antenna_rounds stopped in repair_antennas: $message"
-      filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-      global_connect
-      break
-    }
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    check_placement -verbose
-    lassign [route_touched $drc_report] result retries
-    incr rounds $retries
-    puts "eco: antenna round $antenna_rounds, route ended with $result"
-  }
+  # Repair the antennas that the stage's own routes broke again.
+  lassign [repair_routed_antennas $drc_report $result] result retries
+  incr rounds $retries
 
   # Fall back to routing every net in full, from the global-route guides, when the rounds end with an error or with
   # markers.
@@ -453,10 +464,17 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     if {[lindex $result 0] ne "done"} {
       error "eco: full route ended with $result"
     }
+
+    # Repair the antennas of the full route too: in r21c it left 41 nets over the ratio.
+    lassign [repair_routed_antennas $drc_report $result] result retries
+    incr rounds $retries
+    if {[lindex $result 0] ne "done"} {
+      error "eco: antenna rounds after the full route ended with $result"
+    }
   }
   set violations [lindex $result 1]
   puts "eco: round $round, $branch route, $rounds retries, $violations violations left"
-  check_antennas -report_file $build_dir/reports/6_3_antennas.rpt
+  set antenna_nets [check_antennas -report_file $build_dir/reports/6_3_antennas.rpt]
 
   write_db $build_dir/6_3_eco.odb
   puts "eco: database written"
@@ -468,7 +486,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   read_spef -corner fast $build_dir/6_3_eco.fast.spef
   report_corners "eco: round $round, after"
 
-  if {![eco_needed $round]} {
+  if {![eco_needed $round $antenna_nets]} {
     break
   }
 }
