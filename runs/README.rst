@@ -217,6 +217,15 @@ completeness only. "Not run" means the run did not reach that measurement.
      - 0; 0 router violations; 0 antenna nets; 10 open ECO clock-buffer nets
      - not run
      - 57% of the core with the SRAMs after global route (3,059,353 um\ :sup:`2`)
+   * - r21c
+     - 0f1b586, ECO stage and on from the r21 detailed route, first ECO round only
+     - ECO (routed again in full), final, GDS and a whole ``signoff run`` (described in the r21 record)
+     - -0.207 (sign-off, slow, 8 endpoints)
+     - -0.90 (sign-off)
+     - -0.024 (fast, one endpoint)
+     - 0; 0 router violations; 41 antenna nets; 0 open nets
+     - 1,040 NW.b1 markers inside the SRAMs (``tool:`` row); others clean
+     - 2,593,770 um\ :sup:`2` of cells (56.7%)
    * - r22
      - 6b1773f tree stage, three trials from the r21 scan database (t1 to t3)
      - Tree stage; t2 also through global route
@@ -239,5 +248,6 @@ resizing in the ECO stage, r15 the trial of the lanes hung lower, neither adopte
 r16 the lane multiplier synthesized and timed alone (described in the r15 record), r17 the trials of
 timing-driven global placement, not adopted, and r18 the wire estimate corrected to the extraction, with r19
 and r20, the lane fences judged again with it (described in the r18 record; r20a stopped in legalization), and
-r21 the corrected estimate from placement on with the r20b fences, which the flow adopts, and r22 the clock tree
-trials on r21's scan database.
+r21 the corrected estimate from placement on with the r20b fences, which the flow adopts, with r21c, r21's route
+through the ECO stage with setup resizing (described in the r21 record), and r22 the clock tree trials on r21's
+scan database.

@@ -166,3 +166,103 @@ them, so it does not see them on this extraction. That is open. The flow's timin
 the SPEF's internal nodes of the new clock buffers' nets, which were named after their buffers, were read as
 pins of the buffers; the stage now names those nets apart (the final stage already renamed them, so sign-off is
 not affected). r13c was not taken further: its setup is r13's.
+
+The ECO stage with setup resizing (r21c)
+----------------------------------------
+
+Run r21c took r21's detailed route through the ECO stage of commit 0f1b586, at seven threads, then the
+final stage and the GDS (``runs/r21c/eco_excerpt.txt``). Two changes to the stage came from probes on r21's
+ECO database with its extraction:
+
+- A sizing-only setup repair (``repair_timing -setup`` without buffering, cloning, buffer removal or pin
+  swaps) keeps every net and its extracted wires. On that database it took the ``clk`` paths at slow from
+  -0.180 to -0.152 ns and their total from 2.9 to 0.4 ns.
+- ``repair_design`` found 5 of the 8 slews there and left all of them, and the 3 loads, because it judges the
+  nets by wire-load models (EST-0027). A new step gives the driver of each remaining violation the next
+  larger cell of its kind, or a buffer of its own. It left no slew or load on the same extraction.
+
+Two attempts stopped before the one recorded here. With the resizing first, the ``repair_design`` after it
+stopped with RSZ-0074 (commit c62f5ef), since the resized pins had left their nets' global routes. With the
+resizing after the other repairs (commit 7813cc4), it made a hold delay cell on the ``aresetn`` bypass a
+buffer, to meet the flow's merged reset budget, and a probe on the same database showed 0.17 ns of removal
+lost at fast. That run was stopped, and the stage now keeps delay cells out of the resizing and repairs hold
+after it. In the run that went on, the first round's second antenna round broke the connectivity of the
+``aresetn`` port net (DRT-0206), so the stage routed every signal net again, to no violation, in about an hour.
+That round's own timing then left hold at -0.024 ns at fast and three slews, so a second round began. It was
+stopped for time, and the first round's database went on to the final stage and the GDS, so r21c is not
+exactly what ``make`` builds from commit 0f1b586, which would run the second round.
+
+.. code-block:: text
+
+   eco: round 1, after resizing for setup, on the old extraction: slow  setup WNS -0.493 TNS -9.1  hold WNS 0.000 TNS 0.0
+   eco: round 1, 6 drivers strengthened
+   eco: round 1, 486 new or resized cells
+   eco: antenna round 2, route ended with error DRT-0206
+   eco: round 1, full route, 0 retries, 0 violations left
+   eco: round 1, after: slow  setup WNS -0.632 TNS -14.7  hold WNS 0.000 TNS 0.0
+   eco: round 1, after: fast  setup WNS 0.000 TNS 0.0  hold WNS -0.024 TNS -0.0
+   eco: round 1 left hold WNS -0.024 ns, 3 slew and 0 load violations
+
+The slow corner's setup in these lines is the flow's own view, whose worst paths run from ``aresetn`` through
+the test-mode reset bypass under the 7.14 ns reset budget. That path has this budget only in the flow's merged
+constraints, which leave ``test_mode`` free. In sign-off's ``func`` mode the bypass is held off, and the
+``shift`` mode budgets ``aresetn`` from its own input delay.
+
+The own clock check on the ECO database with its slow extraction (``runs/r21c/check_clock_eco_excerpt.txt``)
+reads an insertion delay of 4.170 ns and a skew of 1.298 ns, and every SRAM clocked 0.38 to 0.79 ns ahead of
+some of its channel registers, against 0.3 ns. The picture of r21c's final layout is
+``doc/images/routed_r21c.png``.
+
+Whole sign-off run of r21c
+--------------------------
+
+``signoff run signoff/bonito_hcf.toml`` ran on the r21c GDS and final database at twelve jobs, with the
+sign-off configuration of commit dacdab4, in 70 minutes, most of them in DRC
+(``runs/r21c/signoff_whole_excerpt.txt``). It ended in SIGNOFF FAIL with 23 groups passed, among them LVS,
+gate-level simulation, IR drop, power, clocks, the grid and every function group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - r13b (whole run)
+     - r21 (partial run)
+     - r21c (whole run)
+   * - Setup at slow, ``func``
+     - -3.037 ns, 113 endpoints
+     - -0.180 ns, 26 endpoints, 2.37 ns in all
+     - -0.207 ns, 8 endpoints, 0.90 ns in all
+   * - Hold, worst mode and corner
+     - -0.013 ns at fast
+     - met
+     - -0.024 ns at fast, one endpoint
+   * - Pins over their slew / load limit at slow
+     - 45 / 22
+     - 8 / 3
+     - 3 / 0
+   * - Slews at typical and fast
+     - not counted here
+     - 2
+     - 0
+   * - Open nets, antenna nets
+     - 0, 0
+     - 10, 0
+     - 0, 41
+   * - DRC
+     - 1,040 NW.b1 markers inside the SRAMs
+     - not run
+     - the same 1,040 markers
+   * - Cell area
+     - 2,580,360 um\ :sup:`2`
+     - not run
+     - 2,593,770 um\ :sup:`2` (56.7%)
+
+Routing and parasitics failed only on their pending rows, which r21's open nets had written and which are
+now removed, and record on the figures recorded from r13. The block's rows of ``runs/signoff.csv`` now hold
+this run's figures, copied from its report. Antennas fail on 41 nets (worst ``bank_a_data[13]`` on Metal3, ratio 387 against 200): the stage's full
+route after the broken antenna round ran no antenna repair. The stage now repairs antennas after that fallback
+too, and takes another round while antenna nets remain (commit 7bf8988), which has not been through sign-off.
+The hold miss is at the scan input of a chain port register of the merge unit, whose clock the stage had
+buffered, and the slews at slow are at a diode (``ANTENNA_106/A``, 2.667 ns against 2.507 ns) and a fanout
+buffer. The stage's second round repairs such misses from the new extraction, and it was not run. The worst
+setup paths are the register block's 32-bit counters, which the resizing alone did not close.

@@ -7,14 +7,14 @@ pairs whose invariant mass falls in the Lambda window, builds a line for each La
 with the pions again to find Xi-minus decays. Results leave on a 112-bit credit-controlled chain that
 passes through all eight copies of a row. Registers sit behind an AXI4-Lite port on a half-rate clock.
 
-![Routed layout](doc/images/routed.png)
+![Routed layout](doc/images/routed_r21c.png)
 
-*Routed layout of run r13 (commit 46f9b15), 2,081.76 x 2,600.64 um core. SRAMs in the north-west column,
-TopMetal1 supply pins running north to south, the two lanes in the band below the column. The detailed route of
-run r21 (flow of commit 6b1773f), with both lanes lower and in taller fences, is `doc/images/routed_r21.png`.*
+*Final layout of run r21c (flow of commit 6b1773f to detailed route, ECO stage of commit 0f1b586), 2,081.76 x
+2,600.64 um core. SRAMs in the north-west column, TopMetal1 supply pins running north to south, the two lanes in
+the band below the column, 60 um lower than in r13 (`doc/images/routed.png`, run r13, commit 46f9b15).*
 
-**Status: not signed off. RTL frozen at commit e9a371e.** The block has been routed to GDS three times (r07,
-r10, r13). Run r13 (flow of commit 46f9b15) is the first full pass with the ECO stage, rebuilt from synthesis.
+**Status: not signed off. RTL frozen at commit e9a371e.** The block has been routed to GDS four times (r07,
+r10, r13, r21), and r21c is r21's route through the newer ECO stage. Run r13 (flow of commit 46f9b15) is the first full pass with the ECO stage, rebuilt from synthesis.
 Its whole `signoff run` (sign-off configuration of commit 364ba58) ended in SIGNOFF OPEN: every failure is on
 the pending list. It passes function, coverage, mutants, equivalence, crossings, the grid, IR drop, power,
 routing, LVS and gate-level simulation. Open are setup (-3.02 ns at slow, 114 endpoints), hold (-0.032 ns at
@@ -35,15 +35,23 @@ because the antenna row on the pending list was stale, and that row is removed.
 Run r21 (`runs/r21_corrected_placement.rst`, flow of commit 6b1773f, from the r13 power grid) gives placement and
 the tree stage the corrected wire estimate as well, hangs both lanes 60 um under the SRAM column at 50% density,
 brackets only the legalization after the global-route repairs in an incremental route, and repairs in up to two
-ECO rounds. It was taken to GDS, and a `signoff run --only` of the timing and layout groups (placement, routing,
-antenna, parasitics, corners, slack, clocks, electrical; `runs/r21/signoff_timing_excerpt.txt`) reads setup
--0.180 ns at slow on 26 endpoints (2.37 ns in all; worst in the register block's counters, no longer in a lane),
-against -3.037 ns on 113 for r13b. Hold, port skew and clock slew pass in every mode and corner; antennas and
-placement pass; slews are over on 8 pins at slow and 2 at typical and fast, and loads on 3. Parasitics fail: ten
-of the ECO stage's new clock-buffer nets are only partly routed, because the stage made them before it opened
-its incremental route, so the router most likely never saw them. The stage now opens it first; r21 is not
-rebuilt with that change yet, and has had no whole run. The whole-run figures below are therefore still r13b's
-where a row says so.
+ECO rounds. A `signoff run --only` of its timing and layout groups (`runs/r21/signoff_timing_excerpt.txt`) read
+setup -0.180 ns at slow on 26 endpoints, against -3.037 ns on 113 for r13b, with hold, port skew and clock slew
+met, 8 slews and 3 loads over their limits, and ten of the ECO stage's new clock-buffer nets only partly routed.
+
+Run r21c took r21's detailed route through the ECO stage of commit 0f1b586, which opens its incremental route
+before its clock buffers, resizes for setup on the extraction and strengthens the drivers of the slews and loads
+that `repair_design` leaves. Its second round was stopped for time, and the first round's database, which the
+stage had routed again in full after an antenna round broke a net, went to the final stage and the GDS. Its
+whole `signoff run` (configuration of commit dacdab4, `runs/r21c/signoff_whole_excerpt.txt`) ended in
+SIGNOFF FAIL, with 23 groups passed. It passes function, coverage, mutants, equivalence, crossings, the grid, IR drop, power,
+LVS, clocks and gate-level simulation. Routing and parasitics failed only because their pending rows, written for
+r21's open clock-buffer nets, were stale, and record because its figures were r13's. Both rows are removed and
+the figures recorded. Open are setup (-0.207 ns at slow on 8 endpoints,
+0.90 ns in all, in the register block's counters), hold (-0.024 ns at fast on one chain port register), 3 slews
+at slow, 41 antenna nets, which the full route left because the stage then ran no antenna repair (it does now,
+commit 7bf8988), and DRC, whose only markers are the 1,040 NW.b1 markers inside the SRAMs of the `tool:`
+row, as in r10, r13 and r13b.
 
 The two-copy test top was built to GDS on the r13 views, and its whole `signoff run` (configuration of commit
 92796b5) reached a verdict: SIGNOFF FAIL, with 25 groups passed. Record failed only because its pending row was
@@ -68,25 +76,25 @@ Each figure names its run and commit; the runs are described in `runs/`.
 | Placed setup WNS / TNS, `func`, slow corner, 5% OCV, 0.21 ns uncertainty | within 5% of the period (-0.36 ns) | -0.063 ns / -0.21 ns on the sized outline; -0.232 ns / -1.58 ns on the frozen outline; -0.20 ns / -0.22 ns in r13 | r09 (CI), commit 10e75ee; r11 (CI), commit 59ffd9b; r13, commit 46f9b15 |
 | Placed utilization | 56% planned | 49.43% (r09); 48.27% on the frozen outline (r11); 48% (r13) | r09, r11, r13 |
 | Core aspect (height / width) | 1.25 | 1.2493 (2,081.76 x 2,600.64 um, frozen) | commit 59ffd9b |
-| Standard-cell area after routing | fixes the outline at 56% | 2,560,435 um2 in r10, which froze the outline; 2,580,360 um2 in r13 | r10, r13 sign-off |
+| Standard-cell area after routing | fixes the outline at 56% | 2,560,435 um2 in r10, which froze the outline; 2,580,360 um2 in r13; 2,593,770 um2 (56.7%) in r21c | r10, r13 and r21c sign-off |
 | Clock insertion delay / skew, slow corner, tree stage | at most 2.7 ns / 0.6 ns | 3.848 ns / 0.622 ns in r21 (missed); r13: 3.900 ns / 0.941 ns; r10: 3.373 ns / 0.542 ns | r21 and r13, tree stage logs |
-| Clock insertion delay / skew, slow corner, routed and extracted | at most 2.7 ns / 0.6 ns | 4.195 ns / 1.335 ns in r21 (missed); r13: 4.196 ns / 1.420 ns; r10: 4.731 ns / 2.256 ns | r21 and r13, own clock check on the detailed-routed database |
-| Routed setup WNS, `func`, slow corner, extracted | 0 ns | -0.180 ns, 26 endpoints, 2.37 ns in all (missed; partial run, ten clock nets partly routed); r13b whole run: -3.037 ns, 113 endpoints (r13: -3.016 ns; r10: -5.034 ns) | r21 `signoff run --only`, commit 6b1773f; r13b sign-off, commit 8750e5b |
-| Routed hold WNS, all modes and corners | 0 ns | met in r21 (partial run); r13b whole run: -0.013 ns, three endpoints at fast (r13: -0.032 ns; r10: -0.712 ns) | r21 `signoff run --only`, commit 6b1773f; r13b sign-off, commit 8750e5b |
+| Clock insertion delay / skew, slow corner, routed and extracted | at most 2.7 ns / 0.6 ns | 4.170 ns / 1.298 ns in r21c (missed); r21: 4.195 ns / 1.335 ns; r13: 4.196 ns / 1.420 ns; r10: 4.731 ns / 2.256 ns | r21c, own clock check on the ECO database; r21 and r13 on the detailed-routed database |
+| Routed setup WNS, `func`, slow corner, extracted | 0 ns | -0.207 ns, 8 endpoints, 0.90 ns in all (missed); r21 partial run: -0.180 ns, 26 endpoints, 2.37 ns; r13b: -3.037 ns, 113 endpoints (r10: -5.034 ns) | r21c whole sign-off run, ECO of commit 0f1b586; r21 `signoff run --only`, commit 6b1773f; r13b sign-off |
+| Routed hold WNS, all modes and corners | 0 ns | -0.024 ns at fast, one endpoint, in `func` and `shift` (missed; the ECO's second round was stopped); met in r21 (partial run); r13b: -0.013 ns, three endpoints (r10: -0.712 ns) | r21c whole sign-off run; r21 `signoff run --only`; r13b sign-off |
 | Setup WNS at global route with the corrected wire estimate, slow corner | 0 ns | -1.049 ns at the stage's end with the estimate from placement on and the lanes lower at 50% (r21); -3.229 ns after repair on the r13 tree (r18) | r21, flow of commit 6b1773f; r18 |
-| Global-route overflow / router violations / antenna nets / open nets | 0 / 0 / 0 / 0 | r21 (partial run): 0 / 0 / 0 / 10 open ECO clock-buffer nets; r13b: 0 / 0 / 0 / 0 (r13: 11 antenna nets; r10: 29) | r21 `signoff run --only`, commit 6b1773f; r13b sign-off, commit 8750e5b |
-| Static IR drop, inside the macro | at most 2% a rail | passed | r13 sign-off |
-| LVS of the GDS | clean | passed | r13 sign-off |
-| DRC of the GDS, the kit's main and extra rules | clean | 1,040 NW.b1 markers, all inside the SRAM outlines (tool row); others clean | r13 sign-off (r10 the same) |
+| Global-route overflow / router violations / antenna nets / open nets | 0 / 0 / 0 / 0 | r21c: 0 / 0 / 41 antenna nets (the ECO's full route, without antenna repair after it) / 0; r21 (partial run): 0 / 0 / 0 / 10; r13b: 0 / 0 / 0 / 0 | r21c whole sign-off run; r21 `signoff run --only`; r13b sign-off |
+| Static IR drop, inside the macro | at most 2% a rail | passed | r21c whole sign-off run (r13 the same) |
+| LVS of the GDS | clean | passed | r21c whole sign-off run (r13 the same) |
+| DRC of the GDS, the kit's main and extra rules | clean | 1,040 NW.b1 markers, all inside the SRAM outlines (tool row); others clean | r21c whole sign-off run (r10, r13 and r13b the same) |
 | DRC of `bonito_pair`, the kit's full deck run hierarchically (stand-in for the `tool:` row) | no marker outside the kit's layouts | passed: none outside the kit's SRAM layouts (2,048 off-grid pin edges inside them, not counted) | the runner command of `make check-drc-deep` on the r13 pair, started by hand |
 | Well rules of the kit's deck on the streamed GDS with the SRAM layouts | no marker | none | own check `make check-wells` on r13 (and r10) |
-| Gate-level simulation of the routed netlist | all runs pass | passed (sign-off's runs) | r13 sign-off |
+| Gate-level simulation of the routed netlist | all runs pass | passed (sign-off's runs) | r21c whole sign-off run (r13 the same) |
 | Chain slack, views against flat timing of `bonito_pair` | within 0.214 ns | +0.022 ns setup and -0.001 ns hold at slow, at most 0.012 ns at typical and fast | own correlation script (`make correlate`) on the r13 views |
 | Port slack of `bonito_pair` on the views, all modes and corners | 0 ns | met | r13 views, whole `signoff run` of the pair, commit 92796b5 |
 | Whole sign-off run of `bonito_pair` | SIGNOFF PASS | SIGNOFF FAIL: 25 groups passed; record failed on a stale pending row; drc (a deck part ended for want of memory), lvs, sdc (`tool:`) and levels open | r13 views, commit 92796b5 (`runs/r13/signoff_pair_whole_excerpt.txt`) |
 | Mutants caught, all modules / control | 85% / 70% | passed | r13 sign-off, and CI of commit 364ba58 |
 | Mutants caught by the two-copy bench, all modules / control | 85% / 70% | passed; 27 of 30 (90%) / 18 of 20 in the default draw, 28 of 30 / 19 of 20 with `--seed 7` | `signoff run --only`, commit 364ba58 |
-| Line and branch coverage | 90% | passed | r13 sign-off |
+| Line and branch coverage | 90% | passed | r21c whole sign-off run (r13 the same) |
 
 ## What is closed and what is open
 
@@ -114,17 +122,16 @@ Closed:
   bad input.
 
 Open (each is listed with its figure in `signoff/pending`):
-- Timing of the routed block. The last whole run (r13b) missed setup by 3.04 ns (113 endpoints, lane 0's dot
-  product), hold by 0.013 ns at three SRAM address pins, and had 45 slews and 22 read-data loads over their
-  limits. Lane 0's nets detoured round the crowded band under the SRAM column (r14 record), and the flow's
-  estimate gave Metal5 half its extracted capacitance until r18. With the corrected estimate from placement on and
-  the lanes 60 um lower at 50% density (r21), the partial run reads -0.180 ns on 26 endpoints, worst in the
-  register block's counters; 8 slews and 3 loads remain, which the ECO stage's `repair_design` does not see on
-  its own extraction (r13c, r21). r21 still has ten partly routed ECO clock nets (parasitics), and no whole run.
-- Clock insertion delay (3.85 ns at r21's tree stage, against the own target of 2.7 ns; 3.90 ns in r13, 4.20 ns
-  routed) and r13's routed skew (1.42 ns). In r13b about 1.06 ns of the insertion is a chain of nine delay buffers
-  that the tree builder put at the root of the register tree. In r13b 294 port registers were more than 0.5 ns from
-  the mean clock arrival and ten register clock pins had too much slew; in r21's partial run both pass.
+- Timing of the routed block. The last whole run (r21c) misses setup by 0.207 ns on 8 endpoints (the register
+  block's 32-bit counters, 0.90 ns in all) and hold by 0.024 ns at one chain port register, and has 3 slews over
+  their limit at slow. Its first ECO round ended with a full route, which left 41 antenna nets because the stage
+  then ran no antenna repair; the stage now repairs antennas after that fallback too, and takes another round
+  while antenna nets remain (commit 7bf8988), which has not been through sign-off. r13b, before the corrected
+  placement estimate, missed setup by 3.04 ns on 113 endpoints in lane 0.
+- Clock insertion delay (3.85 ns at r21's tree stage and 4.17 ns routed in r21c, against the own target of
+  2.7 ns) and routed skew (1.30 ns in r21c, against 0.6 ns). The tree builder pads every gate subtree to the
+  result buffer's deepest gates (run r22); splitting every clock gate into copies of eight took the tree stage to
+  3.66 ns and 0.54 ns in a trial that is not adopted yet.
 - DRC of the block reads NW.b1 markers inside the kit's SRAMs, which the check strips of their taps (a `tool:`
   row). The same well rules on the pair's GDS, where the block's layout holds the SRAMs, read no NW.b1 marker.
   Because of the block's failure, the pair's LVS cannot take the block as clean.
@@ -179,11 +186,18 @@ Known weaknesses, not yet fixed:
 - The figures of r13b come from placement and tree stages that estimated wires with the platform's figures,
   which give Metal5 less than half its extracted capacitance and every corner the nominal one. The flow now
   takes the corrected figures from placement on (r21).
-- The ECO stage repairs no setup. Its routes can break antenna rules again (11 nets in r13, most of them at its
-  own hold buffers); it runs up to two rounds of antenna repair after its detailed route. Its repairs are
-  estimated on the old extraction, and their new routes miss again: on the r13 detailed route the first round
-  left -0.301 ns of hold at fast, 45 slew and 19 load violations on its own extraction (r13c), so the stage now
-  repairs in up to two rounds, each from the last one's extraction.
+- The ECO stage repairs setup by resizing alone, judged on the old extraction, and cannot buffer for it. Its
+  routes can break antenna rules again (11 nets in r13, most of them at its own hold buffers); it runs up to two
+  rounds of antenna repair after its detailed route. Its repairs are estimated on the old extraction, and their
+  new routes miss again: on the r13 detailed route the first round left -0.301 ns of hold at fast, 45 slew and
+  19 load violations on its own extraction (r13c), so the stage repairs in up to two rounds, each from the last
+  one's extraction.
+- When a detailed route of the ECO stage ends in error, the stage routes every signal net again, which takes
+  about as long as the detailed-route stage. In r21c the second antenna round broke the connectivity of the
+  `aresetn` port net (DRT-0206), and the whole design was routed again.
+- `repair_design` cannot follow the ECO stage's setup resizing in the same round: on r21's route it stopped with
+  RSZ-0074, because the resized pins had left their nets' global routes. The stage's own step that strengthens
+  the drivers of the remaining slews and loads stands in for it after the resizing.
 - The ECO stage buffers register clock pins whose slew at slow exceeds 0.18 ns. In r21 that put a buffer before
   23 of the west chain port registers, which the tree stage hangs on a short branch of their own, so their
   clock arrives later by that buffer's delay.
