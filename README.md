@@ -92,7 +92,7 @@ Each figure names its run and commit; the runs are described in `runs/`.
 | Chain slack, views against flat timing of `bonito_pair` | within 0.214 ns | +0.022 ns setup and -0.001 ns hold at slow, at most 0.012 ns at typical and fast | own correlation script (`make correlate`) on the r13 views |
 | Port slack of `bonito_pair` on the views, all modes and corners | 0 ns | met | r13 views, whole `signoff run` of the pair, commit 92796b5 |
 | Whole sign-off run of `bonito_pair` | SIGNOFF PASS | SIGNOFF FAIL: 25 groups passed; record failed on a stale pending row; drc (a deck part ended for want of memory), lvs, sdc (`tool:`) and levels open | r13 views, commit 92796b5 (`runs/r13/signoff_pair_whole_excerpt.txt`) |
-| Mutants caught, all modules / control | 85% / 70% | passed | r13 sign-off, and CI of commit 364ba58 |
+| Mutants caught, all modules / control | 85% / 70% | passed | r21c whole sign-off run (r13 the same), and CI |
 | Mutants caught by the two-copy bench, all modules / control | 85% / 70% | passed; 27 of 30 (90%) / 18 of 20 in the default draw, 28 of 30 / 19 of 20 with `--seed 7` | `signoff run --only`, commit 364ba58 |
 | Line and branch coverage | 90% | passed | r21c whole sign-off run (r13 the same) |
 
@@ -145,6 +145,7 @@ Open (each is listed with its figure in `signoff/pending`):
   own runner: on the r13 pair it ran to the end in 3 hours 20 minutes and passed, its only markers being the same
   off-grid pin edges inside the kit's SRAM layouts (1,024 in each SRAM master), which it does not count. The pair's LVS and levels wait for a block run without failures; given the macro's CDL
   netlist instead, the LVS check flattens the macro into a 4.6 GB GDS that Magic had not read after 26 minutes.
+- The hand-off views, the two-copy test top and its figures are r13's; they have not been rebuilt from r21c.
 - The locked size limit states 66,000 planned cells against the specification's corrected 100,000 (see
   *Bonito-HCF specification*, Sizing).
 
