@@ -8,6 +8,7 @@ read_sdc constraints/bonito_hcf.flow.sdc
 source $platform_dir/setRC.tcl
 source flow/rc.tcl
 source flow/parasitics.tcl
+source flow/channels.tcl
 file mkdir $build_dir/reports
 set block [ord::get_db_block]
 
@@ -268,6 +269,23 @@ proc route_touched {drc_report} {
   return [list $result $retries]
 }
 
+# Drive a clock pin (an iterm) through a new sg13g2_buf_4 of the given name, placed at x y (dbu), on a new net
+# named after it with a suffix. Return the old and the new net, by name.
+proc buffer_clock_pin {iterm name x y} {
+  set block [ord::get_db_block]
+  set net [$iterm getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  $iterm connect $output
+  [$buffer findITerm A] connect $net
+  return [dict create [$net getName] $net ${name}_net $output]
+}
+
 # Drive each register clock pin whose slew is over the limit (in ns) through a buffer of its own, beside the
 # register. The tree builder hangs a few registers on trunk nets far from their drivers: in r13b ten clock pins had
 # up to 709 ps of slew at typical, against 150 ps, the worst 818 um from its driver. The limit is taken at the slow
@@ -290,20 +308,52 @@ proc buffer_slow_clock_pins {limit} {
       incr index
     }
     set name eco_clock_buffer_$index
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm X] connect $output
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $iterm disconnect
-    $iterm connect $output
-    [$buffer findITerm A] connect $net
-    dict set changed [$net getName] $net
-    dict set changed ${name}_net $output
+    set changed [dict merge $changed [buffer_clock_pin $iterm $name {*}[$inst getLocation]]]
     puts [format "eco: clock pin %s, %.3f ns of slew on %s, driven through %s" [get_full_name $pin] $slew \
       [$net getName] $name]
+  }
+  return $changed
+}
+
+# Delay the clock of each SRAM that the routed tree clocks more than the limit (in ns) ahead of the latest of its
+# channel registers, through buffers at its clock pin, one at a time while the estimate is over the limit, three at
+# most. The tree stage aims each SRAM 0.15 ns ahead of the mean of its fenced registers, and the routed spread
+# around that mean is wider: r25's detailed route clocked u_bank_a/u_sram_hi 0.333 ns ahead of its latest channel
+# register, against 0.3 ns, while the tree stage had read 0.145 ns against the mean. The channel registers are
+# those of the clock check. The hold of the SRAM inputs that the later clock costs is repaired after this. Return
+# the nets that changed, by name.
+proc delay_early_srams {limit} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  set index 0
+  foreach sram [find_srams] {
+    set pin [get_pins [$sram getName]/A_CLK]
+    set latest ""
+    foreach name [channel_registers $sram] {
+      set arrival [get_property [get_pins "[string map {\\ ""} $name]/CLK"] arrival_max_rise]
+      if {$latest eq "" || $arrival > $latest} {
+        set latest $arrival
+      }
+    }
+    if {$latest eq ""} {
+      error "eco: [$sram getName] has no channel register with a clock arrival"
+    }
+    set advance [expr {$latest - [get_property $pin arrival_max_rise]}]
+    puts [format "eco: %s clocked %.3f ns ahead of its latest channel register" [$sram getName] $advance]
+    set stages 0
+    while {$advance > $limit && $stages < 3} {
+      set iterm [$sram findITerm A_CLK]
+      while {[$block findInst eco_sram_clock_buffer_$index] ne "NULL"} {
+        incr index
+      }
+      set name eco_sram_clock_buffer_$index
+      set pin_box [$iterm getBBox]
+      set changed [dict merge $changed [buffer_clock_pin $iterm $name [$pin_box xMin] \
+        [expr {[$pin_box yMin] - 4 * [[ord::get_db_tech] getDbUnitsPerMicron]}]]]
+      incr stages
+      set advance [expr {$latest - [get_property $pin arrival_max_rise]}]
+      puts [format "eco: %s clocked through %s, %.3f ns ahead by the estimate" [$sram getName] $name $advance]
+    }
   }
   return $changed
 }
@@ -439,6 +489,13 @@ report_corners "eco: before"
 # the first round left 22 pins over their load limit at sign-off's slow corner.
 set drc_report $build_dir/reports/6_3_route_drc.rpt
 set max_rounds 2
+
+# Hold repair keeps this much setup slack (ns) on the paths that it delays. The repairs time the nets that they
+# make without wires, since the extraction read has none for them (EST-0027 in the log: wire-load models, of
+# which the flow sets none), and hold repair judged a delay cell's setup cost from that. In r24 a 0.75 ns delay cell
+# that it put on u_builder's record_q[80] to ty[5] path in front of a fanout buffer read -0.254 ns of setup at
+# sign-off once its routes were extracted, where the repair had left the path at no less than 0 ns.
+set hold_setup_margin 0.3
 for {set round 1} {$round <= $max_rounds} {incr round} {
   # Take out the fill, record every cell and its master, and lock the placed ones. Only the ECO's new and resized
   # cells then move.
@@ -462,12 +519,13 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # open first, so that the router knows the new nets: in r21, where they were made before it, ten of them were
   # left partly routed (sign-off's parasitics check), the likeliest cause being that the router never saw them.
   set clock_nets [buffer_slow_clock_pins 0.18]
+  set clock_nets [dict merge $clock_nets [delay_early_srams 0.22]]
   puts "eco: round $round, [dict size $clock_nets] clock nets changed"
 
   set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
   repair_design
   unset_dont_use [get_lib_cells sg13g2_dlygate*]
-  repair_timing -hold -hold_margin 0.03
+  repair_timing -hold -hold_margin 0.03 -setup_margin $hold_setup_margin
   set_dont_use [get_lib_cells sg13g2_dlygate*]
   repair_design
 
@@ -487,7 +545,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   # Repair the hold that the larger cells lose.
   unset_dont_use [get_lib_cells sg13g2_dlygate*]
-  repair_timing -hold -hold_margin 0.03
+  repair_timing -hold -hold_margin 0.03 -setup_margin $hold_setup_margin
   set_dont_use [get_lib_cells sg13g2_dlygate*]
   report_corners "eco: round $round, after repair, on the old extraction"
 
