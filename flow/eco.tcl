@@ -98,12 +98,16 @@ proc diode_gates {} {
   return $gates
 }
 
-# Remove each recorded diode whose net no longer holds any of the gates that it held, and return those nets. A
-# buffer that the repairs insert takes over the gates and can leave their diodes on the driver's net: in r21c
-# ANTENNA_106 stayed on u_lambda_store/_0035_, 540 um from its sg13g2_nor2_1 driver and 440 um from the new buffer,
-# and the net's 977 um route gave 2.667 ns of slew against 2.507 ns. The new routes get their own diodes from
-# repair_antennas.
-proc remove_stale_diodes {gates} {
+# Move each recorded diode whose net no longer holds any of the gates that it held onto the net that holds the
+# first of them now, and return the nets that it leaves and joins. A buffer that the repairs insert takes over the
+# gates and can leave their diodes on the driver's net: in r21c ANTENNA_106 stayed on u_lambda_store/_0035_, 540 um
+# from its sg13g2_nor2_1 driver and 440 um from the new buffer, and the net's 977 um route gave 2.667 ns of slew
+# against 2.507 ns. The diode stands beside its gate, so it joins the gate's new net there. It is not removed: the
+# names close their gaps by renaming the diodes with the highest numbers (below), and a diode renamed after the
+# detailed router has run in this session stops its next run when the router writes its routes back (DRT-0297,
+# "inst ANTENNA_479 not found in db", in the second ECO round of r25, after 50 diodes were removed). A diode
+# whose gates are all gone stays where it is.
+proc move_stale_diodes {gates} {
   set block [ord::get_db_block]
   set nets [dict create]
   dict for {name pins} $gates {
@@ -122,11 +126,31 @@ proc remove_stale_diodes {gates} {
         break
       }
     }
-    if {!$kept} {
-      puts "eco: diode $name on [$net getName] lost its gates to the repairs, removed"
-      dict set nets [$net getName] $net
-      odb::dbInst_destroy $inst
+    if {$kept} {
+      continue
     }
+    set target "NULL"
+    foreach pin $pins {
+      set split [string last / $pin]
+      set gate [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$gate ne "NULL"} {
+        set iterm [$gate findITerm [string range $pin [expr {$split + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          set target [$iterm getNet]
+          set pin_name $pin
+          break
+        }
+      }
+    }
+    if {$target eq "NULL"} {
+      puts "eco: diode $name on [$net getName] lost its gates to the repairs, and none is left to follow"
+      continue
+    }
+    puts "eco: diode $name on [$net getName] lost its gates to the repairs, moved to [$target getName] of $pin_name"
+    dict set nets [$net getName] $net
+    dict set nets [$target getName] $target
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $target
   }
 
   # Close the gaps in the diode names with the highest numbers. repair_antennas numbers its new diodes on from the
@@ -549,9 +573,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set_dont_use [get_lib_cells sg13g2_dlygate*]
   report_corners "eco: round $round, after repair, on the old extraction"
 
-  # Remove the diodes that the repairs left away from their gates.
-  set stale_nets [remove_stale_diodes $gates]
-  puts "eco: round $round, [dict size $stale_nets] nets lost a stale diode"
+  # Move the diodes that the repairs left away from their gates.
+  set stale_nets [move_stale_diodes $gates]
+  puts "eco: round $round, [dict size $stale_nets] nets lost or took a stale diode"
 
   # Free the new and resized cells and legalize them among the locked ones.
   set changed {}
