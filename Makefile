@@ -106,14 +106,13 @@ $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/place.inputs
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/4_place.log
 
 # physical flow from placement to GDS
-.PHONY: scan cts route droute eco eco2 final gds
+.PHONY: scan cts route droute eco final gds
 
 scan: $(BUILD_DIR)/4_2_scan.odb
 cts: $(BUILD_DIR)/5_cts.odb
 route: $(BUILD_DIR)/6_1_grt.odb
 droute: $(BUILD_DIR)/6_2_route.odb
 eco: $(BUILD_DIR)/6_3_eco.odb
-eco2: $(BUILD_DIR)/6_4_eco.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
@@ -152,20 +151,7 @@ $(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/6_2_route.odb $(BUILD_DIR)/6_2_route.slow.
 $(BUILD_DIR)/6_3_eco.odb: $(BUILD_DIR)/eco.inputs
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/6_3_eco.log
 
-# One ECO round more, from the database and extraction that the first run of the stage left. Each round repairs
-# on the last extraction and leaves smaller misses on its own, which only the next extraction shows.
-$(BUILD_DIR)/6_3_eco.slow.spef $(BUILD_DIR)/6_3_eco.fast.spef: $(BUILD_DIR)/6_3_eco.odb
-	@test -f $@
-
-$(BUILD_DIR)/eco2.inputs: $(BUILD_DIR)/6_3_eco.odb $(BUILD_DIR)/6_3_eco.slow.spef $(BUILD_DIR)/6_3_eco.fast.spef flow/eco.tcl \
-		flow/channels.tcl flow/corners.tcl flow/rc.tcl flow/parasitics.tcl flow/setup.tcl $(SDC) FORCE
-	$(inputs)
-
-$(BUILD_DIR)/6_4_eco.odb: $(BUILD_DIR)/eco2.inputs
-	ECO_FROM=6_3_eco ECO_TO=6_4_eco ECO_ROUNDS=1 ECO_MARKERS=6_3_route_drc $(OPENROAD) flow/eco.tcl 2>&1 \
-		| tee $(BUILD_DIR)/6_4_eco.log
-
-$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/6_4_eco.odb flow/final.tcl flow/names.tcl flow/setup.tcl FORCE
+$(BUILD_DIR)/final.inputs: $(BUILD_DIR)/6_3_eco.odb flow/final.tcl flow/names.tcl flow/setup.tcl FORCE
 	$(inputs)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/final.inputs
@@ -252,7 +238,7 @@ signoff: gds views pair
 	status=0; \
 	signoff run signoff/bonito_hcf.toml || status=1; \
 	signoff run signoff/bonito_pair.toml || status=1; \
-	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(BUILD_DIR)/6_4_eco.odb || status=1; \
+	$(MAKE) --no-print-directory check-clock CLOCK_DB=$(BUILD_DIR)/6_3_eco.odb || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_DB=$(BUILD_DIR)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(BUILD_DIR)/6_final.v || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \

@@ -2,22 +2,7 @@
 
 source flow/setup.tcl
 source flow/corners.tcl
-
-# The stage runs twice: from the detailed route (6_2_route) to 6_3_eco in up to two rounds, then from 6_3_eco to
-# 6_4_eco in one round more, each run from its own database and extraction. The environment names them.
-proc eco_setting {name default} {
-  if {[info exists ::env($name)]} {
-    return $::env($name)
-  }
-  return $default
-}
-set eco_from [eco_setting ECO_FROM 6_2_route]
-set eco_to [eco_setting ECO_TO 6_3_eco]
-set max_rounds [eco_setting ECO_ROUNDS 2]
-set eco_markers [eco_setting ECO_MARKERS 6_2_route_drc]
-set eco_stage [string map {_eco ""} $eco_to]
-puts "eco: from $eco_from to $eco_to, at most $max_rounds rounds"
-read_db $build_dir/$eco_from.odb
+read_db $build_dir/6_2_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/bonito_hcf.flow.sdc
 source $platform_dir/setRC.tcl
@@ -519,14 +504,15 @@ proc eco_needed {round antenna_nets} {
 }
 
 # time both corners from the routed wires, each with sign-off's scale
-read_spef -corner slow $build_dir/$eco_from.slow.spef
-read_spef -corner fast $build_dir/$eco_from.fast.spef
+read_spef -corner slow $build_dir/6_2_route.slow.spef
+read_spef -corner fast $build_dir/6_2_route.fast.spef
 report_corners "eco: before"
 
 # Repair in rounds, each timed from the extraction of the last one's routes, while hold, slews or loads are
 # missed. The repairs of one round are estimated on the old wires, and their new routes can miss again: in r13b
 # the first round left 22 pins over their load limit at sign-off's slow corner.
-set drc_report $build_dir/reports/${eco_stage}_route_drc.rpt
+set drc_report $build_dir/reports/6_3_route_drc.rpt
+set max_rounds 2
 
 # Hold repair keeps this much setup slack (ns) on the paths that it delays. The repairs time the nets that they
 # make without wires, since the extraction read has none for them (EST-0027 in the log: wire-load models, of
@@ -612,7 +598,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   # In the first round, route the nets of the markers that the detailed-route stage left afresh too.
   if {$round == 1} {
-    set marked [marker_nets $build_dir/reports/$eco_markers.rpt]
+    set marked [marker_nets $build_dir/reports/6_2_route_drc.rpt]
     puts "eco: [dict size $marked] nets on the markers of the detailed route"
     set touched [dict merge $touched $marked]
   }
@@ -623,7 +609,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   # Route the change globally, and repair the antennas that the detailed routes of the last stage broke, while
   # the rows are still free of fill. The old cells stay locked, so that the diodes push no routed cell aside.
-  global_route -end_incremental -congestion_report_file $build_dir/reports/${eco_stage}_congestion.rpt
+  global_route -end_incremental -congestion_report_file $build_dir/reports/6_3_congestion.rpt
   repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
   foreach name $locked {
     set inst [$block findInst $name]
@@ -657,7 +643,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   # Save the database ahead of the detailed router, so that a retry in this or a new session can start from it.
   set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
-  write_db $build_dir/${eco_to}_preroute.odb
+  write_db $build_dir/6_3_eco_preroute.odb
   puts "eco: round $round, database before detailed route written"
 
   set branch kept
@@ -706,16 +692,16 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   }
   set violations [lindex $result 1]
   puts "eco: round $round, $branch route, $rounds retries, $violations violations left"
-  set antenna_nets [check_antennas -report_file $build_dir/reports/${eco_stage}_antennas.rpt]
+  set antenna_nets [check_antennas -report_file $build_dir/reports/6_3_antennas.rpt]
 
-  write_db $build_dir/$eco_to.odb
+  write_db $build_dir/6_3_eco.odb
   puts "eco: database written"
 
   # Extract the new routes only after the database is written, as in the detailed-route stage, and time both
   # corners from them.
-  write_corner_spefs $build_dir/$eco_to
-  read_spef -corner slow $build_dir/$eco_to.slow.spef
-  read_spef -corner fast $build_dir/$eco_to.fast.spef
+  write_corner_spefs $build_dir/6_3_eco
+  read_spef -corner slow $build_dir/6_3_eco.slow.spef
+  read_spef -corner fast $build_dir/6_3_eco.fast.spef
   report_corners "eco: round $round, after"
 
   if {![eco_needed $round $antenna_nets]} {

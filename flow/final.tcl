@@ -1,7 +1,7 @@
 # Bonito-HCF final database and views
 
 source flow/setup.tcl
-read_db $build_dir/6_4_eco.odb
+read_db $build_dir/6_3_eco.odb
 
 # connect the supply pins of every cell added since the grid
 global_connect
