@@ -144,7 +144,7 @@ $(BUILD_DIR)/6_2_route.odb: $(BUILD_DIR)/droute.inputs
 $(BUILD_DIR)/6_2_route.slow.spef $(BUILD_DIR)/6_2_route.fast.spef: $(BUILD_DIR)/6_2_route.odb
 	@test -f $@
 
-$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/6_2_route.odb $(BUILD_DIR)/6_2_route.slow.spef $(BUILD_DIR)/6_2_route.fast.spef flow/eco.tcl flow/channels.tcl \
+$(BUILD_DIR)/eco.inputs: $(BUILD_DIR)/6_2_route.odb $(BUILD_DIR)/6_2_route.slow.spef $(BUILD_DIR)/6_2_route.fast.spef flow/eco.tcl flow/channels.tcl flow/extraction_check.tcl \
 		flow/corners.tcl flow/rc.tcl flow/parasitics.tcl flow/setup.tcl $(SDC) FORCE
 	$(inputs)
 

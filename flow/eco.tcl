@@ -9,6 +9,7 @@ source $platform_dir/setRC.tcl
 source flow/rc.tcl
 source flow/parasitics.tcl
 source flow/channels.tcl
+source flow/extraction_check.tcl
 file mkdir $build_dir/reports
 set block [ord::get_db_block]
 
@@ -503,6 +504,16 @@ proc eco_needed {round antenna_nets} {
   return [expr {$hold < 0.0 || $slews > 0 || $loads > 0 || $antenna_nets > 0}]
 }
 
+# Write the database, then extract its routes, as the detailed-route stage does, and time both corners from them.
+proc save_and_extract {label} {
+  write_db $::build_dir/6_3_eco.odb
+  puts "eco: database written"
+  write_corner_spefs $::build_dir/6_3_eco
+  read_spef -corner slow $::build_dir/6_3_eco.slow.spef
+  read_spef -corner fast $::build_dir/6_3_eco.fast.spef
+  report_corners $label
+}
+
 # time both corners from the routed wires, each with sign-off's scale
 read_spef -corner slow $build_dir/6_2_route.slow.spef
 read_spef -corner fast $build_dir/6_2_route.fast.spef
@@ -693,16 +704,27 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set violations [lindex $result 1]
   puts "eco: round $round, $branch route, $rounds retries, $violations violations left"
   set antenna_nets [check_antennas -report_file $build_dir/reports/6_3_antennas.rpt]
+  save_and_extract "eco: round $round, after"
 
-  write_db $build_dir/6_3_eco.odb
-  puts "eco: database written"
-
-  # Extract the new routes only after the database is written, as in the detailed-route stage, and time both
-  # corners from them.
-  write_corner_spefs $build_dir/6_3_eco
-  read_spef -corner slow $build_dir/6_3_eco.slow.spef
-  read_spef -corner fast $build_dir/6_3_eco.fast.spef
-  report_corners "eco: round $round, after"
+  # Route again each net that the new extraction reaches only in part, and extract again. The incremental routes
+  # of r25b's two rounds left 35 nets of the clock H-tree and trunks open without a marker; sign-off's parasitics
+  # check read them, and a later session's router stopped on them (DRT-0206).
+  set broken [partly_extracted_nets]
+  if {[dict size $broken] > 0} {
+    puts "eco: round $round, [dict size $broken] nets extracted in part, routed again: [lrange [dict keys $broken] 0 4]"
+    clear_wires $broken
+    lassign [route_touched $drc_report] result retries
+    lassign [repair_routed_antennas $drc_report $result] result more
+    if {$result ne {done 0}} {
+      error "eco: the route of the nets extracted in part ended with $result"
+    }
+    set antenna_nets [check_antennas -report_file $build_dir/reports/6_3_antennas.rpt]
+    save_and_extract "eco: round $round, after the nets extracted in part"
+    set broken [partly_extracted_nets]
+    if {[dict size $broken] > 0} {
+      error "eco: [dict size $broken] nets still extracted in part: [lrange [dict keys $broken] 0 4]"
+    }
+  }
 
   if {![eco_needed $round $antenna_nets]} {
     break
