@@ -706,12 +706,17 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set antenna_nets [check_antennas -report_file $build_dir/reports/6_3_antennas.rpt]
   save_and_extract "eco: round $round, after"
 
-  # Route again each net that the new extraction reaches only in part, and extract again. The incremental routes
-  # of r25b's two rounds left 35 nets of the clock H-tree and trunks open without a marker; sign-off's parasitics
-  # check read them, and a later session's router stopped on them (DRT-0206).
+  # Route again each net that the new extraction reaches only in part, and extract again, up to three times. The
+  # incremental routes of r25b's two rounds left 35 nets of the clock H-tree and trunks open without a marker;
+  # sign-off's routing, lvs and parasitics checks read them, and a later session's router stopped on them
+  # (DRT-0206). A trial route of the 35 in a new session closed them and opened 3 other clock nets.
   set broken [partly_extracted_nets]
-  if {[dict size $broken] > 0} {
-    puts "eco: round $round, [dict size $broken] nets extracted in part, routed again: [lrange [dict keys $broken] 0 4]"
+  for {set pass 1} {[dict size $broken] > 0} {incr pass} {
+    if {$pass > 3} {
+      error "eco: [dict size $broken] nets still extracted in part: [lrange [dict keys $broken] 0 4]"
+    }
+    puts "eco: round $round, pass $pass, [dict size $broken] nets extracted in part, routed again:\
+      [lrange [dict keys $broken] 0 4]"
     clear_wires $broken
     lassign [route_touched $drc_report] result retries
     lassign [repair_routed_antennas $drc_report $result] result more
@@ -719,11 +724,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
       error "eco: the route of the nets extracted in part ended with $result"
     }
     set antenna_nets [check_antennas -report_file $build_dir/reports/6_3_antennas.rpt]
-    save_and_extract "eco: round $round, after the nets extracted in part"
+    save_and_extract "eco: round $round, after pass $pass over the nets extracted in part"
     set broken [partly_extracted_nets]
-    if {[dict size $broken] > 0} {
-      error "eco: [dict size $broken] nets still extracted in part: [lrange [dict keys $broken] 0 4]"
-    }
   }
 
   if {![eco_needed $round $antenna_nets]} {

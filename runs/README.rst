@@ -255,15 +255,26 @@ completeness only. "Not run" means the run did not reach that measurement.
      - 1,040 NW.b1 markers inside the SRAMs (``tool:`` row); others clean
      - 2,593,059 um\ :sup:`2` of cells
    * - r25
-     - d096fda, ``make`` from an empty build folder, with the designed clock distribution
-     - Detailed route; no ECO stage
+     - d096fda, ``make`` from an empty build folder, with the designed clock distribution; ECO, final and GDS at
+       f7097db
+     - GDS; no sign-off run
      - -0.463 at global route's end (2.424 ns insertion, 0.382 ns skew at the tree stage; 2.535 ns and 0.571 ns
-       routed and extracted)
-     - -38.6
-     - met at both corners at global route
-     - 0; 0 router violations
+       on the detailed route); -0.097 after the ECO stage, whose second round fell back to a full route
+     - -0.4 after the ECO stage
+     - -0.032 at fast after the ECO stage
+     - 0; 0 router violations; 1 slew and 2 load misses after the ECO stage
      - not run
      - not measured
+   * - r25b
+     - r25's build folder to the detailed route; ECO, final and GDS at 5d313d8 (tree equal to 8fd3e12)
+     - GDS, whole sign-off run (SIGNOFF FAIL)
+     - -0.068 (sign-off, 5 endpoints)
+     - -0.27 (sign-off)
+     - met in both modes at every corner
+     - 0; 0 router violations; 0 antenna nets; 35 clock nets left open by the ECO's incremental route
+     - 1,040 NW.b1 markers inside the SRAMs (``tool:`` row); 47 Min. area markers on Metal4 and Metal5 at the
+       open clock nets' stubs
+     - 2,433,932 um\ :sup:`2` of cells
 
 The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
 checks, r04 fenced placement (a step back, whose fences were taken out again), r05 the placement of
@@ -281,7 +292,8 @@ through the ECO stage with setup resizing (described in the r21 record), and r22
 scan database. r23 is the designed clock distribution (trunk, H-tree and wide rule) on r21's scan database, and
 r24 the clean build to GDS with the flow's constraints corrected, the scan tails on reset flops, every clock gate
 split into copies of eight and the ECO stage's antenna fixes, with r25, the first build with the designed
-distribution (described in the r24 record). Records of single checks stand beside them:
+distribution (described in the r24 record). r25 and r25b take that build through the ECO stage, and r25b
+through a whole sign-off run (``r25_eco_clock_opens.rst``). Records of single checks stand beside them:
 ``reset_x_check.rst``, ``grid_sources.rst``, ``eco_antenna_slew.rst`` and ``mutant_survivors.rst``.
 
 

@@ -13,15 +13,17 @@ core of 2,081.76 x 2,600.64 um.
 *Final layout of run r24 (commit 0cb7e95): the SRAM column in the north-west, the two lanes in the band below it,
 the chain strip along the south edge, and the TopMetal1 supply straps running north to south.*
 
-**Not signed off.** The RTL is frozen at commit e9a371e. The latest macro is run r24, which `make` built from an
-empty build folder (synthesis to global route at commit 7dab4a0, the rest at commit 0cb7e95, every stage at eight
-threads), so `make gds` at commit 0cb7e95 gives its databases. Its whole `signoff run` ended in SIGNOFF OPEN, with
-27 groups passed and open only setup (-0.254 ns) and the DRC `tool:` row. From commit d096fda on, the flow builds
-the designed clock distribution of run r23 instead, which no build has yet taken to GDS. The hand-off views, the
-two-copy test top and the correlation were built from r24's final database in the same checkout. The test top ran
-`signoff run --only` with every group but drc and lvs on them, and its last whole run was on the views of run r13.
-Figures in this page come from run r24 at commit 0cb7e95 unless a row names another run. The run records are in
-`runs/`, with the table of all runs in `runs/README.rst`.
+**Not signed off.** The RTL is frozen at commit e9a371e. The latest macro is run r25b: the designed clock
+distribution built by `make` from an empty build folder through detailed route (commit d096fda, every stage at
+eight threads), and the ECO, final and GDS stages of commit 5d313d8; every stage input of its build folder
+matches commit 8fd3e12, so `make gds` there gives its databases. Its whole `signoff run` ended in SIGNOFF FAIL:
+the ECO stage's incremental detailed route left 35 nets of the clock H-tree and trunks open, which the routing,
+LVS and parasitics checks read, and setup misses by 0.068 ns. The flow now finds and routes such nets again in
+each ECO round (commit 255654c), which no run has been through yet. The last run without opens, r24 (commit
+0cb7e95, the earlier clock tree), ended in SIGNOFF OPEN with setup -0.254 ns and the DRC `tool:` row. Figures
+in this page come from run r25b unless a row names another run; the hand-off views and the correlation were
+built from r25b's final database, and the two-copy top's last sign-off run was on r24's views. The run records
+are in `runs/`, with the table of all runs in `runs/README.rst`.
 
 ## Targets and results
 
@@ -30,34 +32,34 @@ uncertainty, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup WNS | 7.14 ns (140 MHz), at least 0 ns | -0.254 ns on 5 endpoints in the candidate builder (missed) | r24, whole sign-off run |
-| Hold WNS, every mode and corner | at least 0 ns, 50 ps uncertainty | +0.017 ns at fast, met in `func` and `shift` | r24, whole sign-off run |
-| AXI clock | 14.28 ns, synchronous half-rate of `clk`, no asynchronous clock | timed with `clk` as single-cycle paths; the only crossings are the two reset synchronizers | r24, whole sign-off run |
+| Core clock, setup WNS | 7.14 ns (140 MHz), at least 0 ns | -0.068 ns on 5 endpoints, a clock-gate enable in the result buffer (missed); r24: -0.254 ns | r25b, whole sign-off run |
+| Hold WNS, every mode and corner | at least 0 ns, 50 ps uncertainty | +0.029 ns at fast, met in `func` and `shift` | r25b, whole sign-off run |
+| AXI clock | 14.28 ns, synchronous half-rate of `clk`, no asynchronous clock | timed with `clk` as single-cycle paths; the only crossings are the two reset synchronizers | r24 and r25b, whole sign-off runs |
 | Scan shift mode | 40 ns (25 MHz), setup and hold met | setup +25.03 ns at slow, hold as in the hold row | r24, whole sign-off run |
-| Port budgets | track 3.6 ns, chain 2.5 ns, AXI 6.4 ns, in and out | met inside the slack rows above | r24, whole sign-off run |
-| Slew, capacitance and fanout | the kit's limits, fanout 8 | none over its limit | r24, whole sign-off run |
+| Port budgets | track 3.6 ns, chain 2.5 ns, AXI 6.4 ns, in and out | met inside the slack rows above | r24 and r25b, whole sign-off runs |
+| Slew, capacitance and fanout | the kit's limits, fanout 8 | none over its limit | r24 and r25b, whole sign-off runs |
 | Pin edges and abutment | chain in west, chain out east, each pair in the same layer and offset; track south; AXI, clocks and scan north | 114 of 114 chain pin pairs match on Metal3, and the two copies of the test top abut pin to pin | r24 views and test top |
-| Outline | rectangle, height 1.25 times width, 56% utilization, die at most 5,514,100 um2 | core 2,081.76 x 2,600.64 um, die 5,514,009 um2, 2,593,059 um2 of cells (56.7%) | outline frozen at commit 59ffd9b; r24 |
-| Routing layers | signals on Metal1 to Metal5, supply up to TopMetal1, TopMetal2 left to the chip | met | r24, whole sign-off run |
-| Clock insertion delay / skew / SRAM advance | at most 2.7 ns / 0.6 ns / 0.3 ns | 3.923 ns / 1.120 ns / 0.747 ns (missed); the designed distribution now in the flow read 2.535 ns / 0.571 ns / 0.333 ns on run r25's detailed route, which has not been through the ECO stage | r24, `make check-clock` on the ECO database with its extraction |
-| Static IR drop inside the macro | at most 2% a rail | 0.22% on each rail, fed where the test top's TopMetal2 straps cross the TopMetal1 pins | r24, whole sign-off run |
+| Outline | rectangle, height 1.25 times width, 56% utilization, die at most 5,514,100 um2 | core 2,081.76 x 2,600.64 um, die 5,514,009 um2, 2,433,932 um2 of standard cells (50.1% above synthesis; r24: 2,593,059, 59.9%) | outline frozen at commit 59ffd9b; r25b, `make area-classes` |
+| Routing layers | signals on Metal1 to Metal5, supply up to TopMetal1, TopMetal2 left to the chip | met; the routing check failed on the 35 open clock nets and 47 Min_Area markers at their stubs | r25b, whole sign-off run |
+| Clock insertion delay / skew / SRAM advance | at most 2.7 ns / 0.6 ns / 0.3 ns | 2.488 ns / 0.627 ns (missed) / 0.190 ns, read through the partial extraction of the 35 open H-tree nets; the three registers that the ECO buffered for clock slew are the latest; r24: 3.923 / 1.120 / 0.747 ns | r25b, `make check-clock` on the ECO database with its extraction |
+| Static IR drop inside the macro | at most 2% a rail | passed (the ir check, fed where the test top's TopMetal2 straps cross the TopMetal1 pins); r24: 0.22% on each rail | r25b, whole sign-off run |
 | Static IR drop of the chip's grid | at most 1% a rail (3% in all with the macro's share) | 0.11% on VDD and 0.10% on VSS in the test top's TopMetal2 grid; the run on r24's views passed with both copies drawing no power, so it does not count their load | r13 views, the test top's sign-off ir check |
-| Chain pass-through, no local result waiting (`bench_max_chain_cycles`) | at most 3 cycles | 3 | r24, whole sign-off run |
-| Event period, reference event (`bench_event_cycles`) | at most 5,600 cycles | 5,260 | r24, whole sign-off run |
+| Chain pass-through, no local result waiting (`bench_max_chain_cycles`) | at most 3 cycles | 3 | r24 and r25b, whole sign-off runs |
+| Event period, reference event (`bench_event_cycles`) | at most 5,600 cycles | 5,260 | r24 and r25b, whole sign-off runs |
 | Lane count (`LANES`) | 2 or 3, the one nearer the planned size | 2 | r01, commit 30c383a |
-| Size | 100,000 planned cells | 102,377 after synthesis | r24, whole sign-off run |
+| Size | 100,000 planned cells | 102,377 after synthesis | r24 and r25b, whole sign-off runs |
 | Full scan and clock gating | every flop on a chain, eight chains, no chain across clocks, every chain ending on a reset flop | 16,654 of 16,654 flops on 8 chains (86 on chain 7 on `aclk`), 1,787 clock gates after the split | r24, `make scan-shift` |
-| Scan shift through every chain | each chain shifts its pattern | passed | r24, `make scan-shift` |
-| No control output unknown after reset (four-state simulation) | every control output known, after each reset alone and both together | passed on the RTL and the routed netlist | r24, `make reset-x` |
-| Antennas | no net over the kit's ratio | none | r24, whole sign-off run |
-| DRC, the kit's main and extra rules | no marker | 1,040 NW.b1 markers, all inside the SRAM outlines where the check strips the SRAMs' taps (a `tool:` row); `make check-wells` finds no well marker on the GDS | r24, whole sign-off run; `make check-wells` on r24's GDS |
-| LVS | clean | passed | r24, whole sign-off run |
-| Equivalence, crossings, gate-level simulation | pass | passed | r24, whole sign-off run |
-| Line and branch coverage | at least 90% | 99.0% lines, 96.8% branches | r24, whole sign-off run |
-| Mutants caught, all modules / control | at least 85% / 70% | 93% (28 of 30) / 90% (18 of 20); every survivor is argued in `runs/mutant_survivors.rst` | r24, whole sign-off run |
-| Timing models | Liberty at slow, typical and fast, with the macro's clock latency | written at all three corners, one session each | r24 views (`make views`) |
-| Chain-path slack, views against flat timing of the two-copy top | within 0.214 ns at each corner | +0.041 ns at slow, +0.027 ns at typical, +0.016 ns at fast | r24 views, `make correlate` |
-| Whole sign-off run of the macro | SIGNOFF PASS | SIGNOFF OPEN: 27 groups passed, slack and drc open (each on the pending list) | r24, commit 0cb7e95 |
+| Scan shift through every chain | each chain shifts its pattern | passed | r25b, `make scan-shift` |
+| No control output unknown after reset (four-state simulation) | every control output known, after each reset alone and both together | passed on the RTL and the routed netlist | r25b, `make reset-x` |
+| Antennas | no net over the kit's ratio | none | r25b, whole sign-off run |
+| DRC, the kit's main and extra rules | no marker | 1,040 NW.b1 markers, all inside the SRAM outlines where the check strips the SRAMs' taps (a `tool:` row; `make check-wells` finds no well marker on the GDS), and 47 Min. area markers on Metal4 and Metal5 (M4.d 15, M5.d 32) at the stubs of the open clock nets | r25b, whole sign-off run; `make check-wells` on r25b's GDS |
+| LVS | clean | 35 opens, the clock H-tree and trunk nets that the ECO stage broke (failed); r24: passed | r25b, whole sign-off run |
+| Equivalence, crossings, gate-level simulation | pass | passed | r25b, whole sign-off run |
+| Line and branch coverage | at least 90% | 99.0% lines, 96.8% branches | r24 and r25b, whole sign-off runs |
+| Mutants caught, all modules / control | at least 85% / 70% | 93% / 95% (r24: 93% / 90%); every survivor of r24's draw is argued in `runs/mutant_survivors.rst` | r25b, whole sign-off run |
+| Timing models | Liberty at slow, typical and fast, with the macro's clock latency | written at all three corners, one session each | r25b views (`make views`) |
+| Chain-path slack, views against flat timing of the two-copy top | within 0.214 ns at each corner | +0.044 ns at slow, +0.029 ns at typical, +0.017 ns at fast (setup; hold within 0.003 ns), on views of the database with the open clock nets | r25b views, `make correlate` |
+| Whole sign-off run of the macro | SIGNOFF PASS | SIGNOFF FAIL: 24 groups passed; routing, lvs and parasitics failed on the 35 open clock nets; slack and drc open (on the pending list); r24: SIGNOFF OPEN, 27 passed | r25b (stage inputs equal to commit 8fd3e12) |
 | Sign-off run of the two-copy top | SIGNOFF PASS | every group but drc and lvs: 25 passed, sdc (a `tool:` row) and levels open | r24 views, `--only` run |
 
 ## What is closed and what is open
@@ -72,29 +74,36 @@ Closed:
 - Constraints for `func` and `shift` and the flow's own constraints (`constraints/`), synthesis, and the project's
   own floorplan, power grid, placement, scan, port buffer, clock tree, routing, ECO and final stages (`flow/`), to
   the GDS from an empty build folder.
-- The frozen outline, LVS, equivalence, crossings, antennas, the power grid and the macro's static drop.
+- The frozen outline, equivalence, crossings, antennas, the power grid and the macro's static drop (LVS passed in
+  r24, and fails in r25b on the open clock nets below).
 - The four-state reset check with each reset alone and both together, and the scan shift through every chain, on
-  r24's routed netlist.
+  r25b's routed netlist.
 - The hand-off view scripts (`make views`), the two-copy test top, flat timing and the correlation script.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup misses by 0.254 ns on 5 endpoints in r24, through a delay cell that the ECO stage's hold repair placed
-  on a path whose new wires it could not yet see. The next ECO round takes it out or repairs hold with a margin.
-- Clock insertion delay, skew and the SRAMs' advance miss their targets in r24 (3.923 ns, 1.120 ns, 0.747 ns).
-  The flow now builds the designed distribution of run r23 (trunk, H-tree to taps, wide rule on Metal4 and
-  Metal5), which met all three on its own detailed route. Run r25 built it from an empty folder through detailed
-  route: 2.535 ns of insertion and 0.571 ns of skew routed and extracted, both met, with one SRAM 0.333 ns ahead
-  (against 0.3 ns), and -0.463 ns of setup at global route. No build with it has reached the ECO stage or
-  sign-off yet.
+- The ECO stage's incremental detailed route left 35 nets of the clock H-tree and trunks open in r25b, with no
+  router marker; sign-off's routing, LVS and parasitics checks fail on them, and DRC reads 47 minimum-area
+  markers at their stubs. The detailed route's database has none. Each ECO round now finds such nets from its
+  own extraction, routes them again up to three times and stops with an error if any stays open; trials show
+  that routing them again opens other wide-rule clock nets, so the router has yet to be kept off those nets.
+  No run has been through the stage since. Details in `runs/r25_eco_clock_opens.rst`.
+- Setup misses by 0.068 ns on 5 endpoints in r25b (r24: 0.254 ns), on a clock-gate enable in the result buffer.
+  The ECO's hold repair now keeps 0.3 ns of setup slack, which removed r24's miss through a delay cell.
+- Clock skew reads 0.627 ns against 0.6 ns in r25b, with insertion (2.488 ns) and every SRAM's advance (at most
+  0.190 ns) met, read through the open nets' partial extraction. The three registers that the ECO drives through
+  a clock buffer of their own, for 0.19 ns of clock slew, are the tree's latest.
 - The macro's DRC reads NW.b1 markers inside the kit's SRAMs, which the check strips of their taps (a `tool:`
-  row, with `make check-wells` standing in, which passed on r24's GDS).
+  row, with `make check-wells` standing in, which passed on r25b's GDS).
 - The test top's DRC needs more memory than the machine has (a `tool:` row, with `make check-drc-deep` standing
-  in, which passed on the r13 pair and was not rerun on r24's), its LVS and levels wait for a macro run without
-  failures, and its port budgets are a `tool:` row for a top without registers.
-- Known weaknesses: one tie cell on the reset pin of each of the 15,887 flops without a reset (122,000 um2), and
-  a clock tree of `sg13g2_buf_16` throughout (321,000 um2) in r24. Older weaknesses are listed with the run
-  history in `runs/README.rst`.
+  in, which passed on the r13 pair and was not rerun since), its LVS and levels wait for a macro run without
+  failures, and its port budgets are a `tool:` row for a top without registers. Its last sign-off run was on
+  r24's views.
+- The release run (`make signoff` from a clean checkout, `signoff run --release`, tag v1.0) waits for a macro
+  run without failures.
+- Known weaknesses: one tie cell on the reset pin of each of the 15,887 flops without a reset (122,000 um2); the
+  ECO leaves buffers whose loads the repairs took (14 in r25b, driving nothing). Older weaknesses are listed with
+  the run history in `runs/README.rst`.
 
 ## Tools
 
