@@ -100,7 +100,8 @@ sign-off saw it.
 
 Fix, committed and not yet run through the stage: each ECO round checks its new extraction with the same report
 (``flow/extraction_check.tcl``), clears the wires of every net that it reaches only in part, routes them again
-with the antenna rounds, extracts again, up to three times, and stops with an error if any is still open. The
+with the antenna rounds, extracts again, up to three times, and stops with an error if any is still open
+(commits 255654c and 7d5ffb7). The
 check finds the 35 nets on r25b's ECO database and none on its detailed route, so it is seen to fail and to pass.
 The trials below show that routing the nets again does not by itself close them, so the stage will now stop
 where it used to write a broken database; the router must be kept off the wide-rule nets (see Trials).
@@ -138,14 +139,24 @@ Each trial is a new OpenROAD session at three or four threads with the committed
   detailed-route stage, which routes every net from nothing in one run, leaves none open; every later run that
   reads those wires back breaks some.
 
-TRIALS_FIXED
+- Trials 3 and 4, r25b's detailed-route database as the stage wrote it, a plain ``detailed_route`` with no change
+  at all, once as it is and once with every one of the 403 wide-rule nets set to the FIXED wire type. Both
+  counted the same violations pass by pass (529 after the first) and both left the same 38 nets extracted in
+  part (aclk_trunk_middle_net, clk_htree_0_net and others). So any detailed route that reads these wires back
+  opens some of them, the FIXED wire type does not keep the router off them, and the cause lies in how the router
+  takes existing wide-rule wires, not in the ECO's changes.
+
+Next: route the ECO's changes without the router reading the wide-rule wires as its own (for instance, take the
+rule off those nets ahead of the ECO's routes and check that their wires stay whole, or keep the rule only in
+the detailed-route stage), then ``make gds`` from r25b's detailed route.
 
 What is open
 ------------
 
-- A run of the ECO stage with the open-net repair, from r25b's detailed route (``make gds`` at the fix's commit
-  reruns only the ECO, final and GDS stages), then the whole sign-off run, the views, the two-copy top and the
-  own checks on it.
+- An ECO stage whose detailed routes keep the wide-rule clock wires whole (see Trials), run from r25b's detailed
+  route (``make gds`` reruns only the ECO, final and GDS stages), then the whole sign-off run, the views, the
+  two-copy top and the own checks on it. Until then the stage stops with an error where it used to write the
+  open nets.
 - Setup -0.068 ns on the clock-gate enable path of the result buffer.
 - Skew 0.627 ns: the ECO's clock-pin buffers make three registers the tree's latest. Strengthening the gate copy's
   drive buffer instead of adding a stage would keep those registers within the tree's spread.

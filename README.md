@@ -86,7 +86,8 @@ Open (each stands in `signoff/pending` with its figure):
   router marker; sign-off's routing, LVS and parasitics checks fail on them, and DRC reads 47 minimum-area
   markers at their stubs. The detailed route's database has none. Each ECO round now finds such nets from its
   own extraction, routes them again up to three times and stops with an error if any stays open; trials show
-  that routing them again opens other wide-rule clock nets, so the router has yet to be kept off those nets.
+  that any detailed route in a later session, even with no change and with the nets' wires set FIXED, opens
+  some 38 wide-rule clock nets, so the router has yet to be kept off those wires.
   No run has been through the stage since. Details in `runs/r25_eco_clock_opens.rst`.
 - Setup misses by 0.068 ns on 5 endpoints in r25b (r24: 0.254 ns), on a clock-gate enable in the result buffer.
   The ECO's hold repair now keeps 0.3 ns of setup slack, which removed r24's miss through a delay cell.
