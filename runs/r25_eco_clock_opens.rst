@@ -127,7 +127,7 @@ Trial
 -----
 
 Each trial is a new OpenROAD session at three or four threads with the committed check (``partly_extracted_nets``),
-``set_routing_layers`` as in the ECO stage and a plain ``detailed_route``; the scripts are not committed.
+``set_routing_layers`` as in the ECO stage and a plain ``detailed_route``; the scripts are not committed, and their lines are in ``route_trials_excerpt.txt``.
 
 - Trial 1, r25b's ECO database: the 35 nets cleared and routed again (16 minutes, 0 violations at the end). The
   new extraction reads 3 nets in part, none of them among the 35: aclk_trunk_pin_net, clk_htree_1_0_1_net and
