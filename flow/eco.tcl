@@ -311,6 +311,35 @@ proc buffer_clock_pin {iterm name x y} {
   return [dict create [$net getName] $net ${name}_net $output]
 }
 
+# Strengthen to sg13g2_buf_16 each buffer that drives a register clock pin whose slew is over the limit (in ns), so
+# that the whole net gets faster instead of one pin later. In r25b the ECO gave the three pins over the limit
+# (0.184 to 0.197 ns, on gate copies' sg13g2_buf_8 drive nets) a buffer each, which made them the tree's latest,
+# 2.441 to 2.488 ns against 2.337 ns for the next, and took the skew to 0.627 ns against 0.6 ns. The resized cells
+# are found with the ECO's other changes, so that their nets are routed again. Return the number resized.
+proc strengthen_slow_clock_drivers {limit} {
+  set resized {}
+  foreach pin [get_pins -quiet [all_registers -clock_pins]] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $limit} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set inst [$driver instance]
+      set name [get_full_name $inst]
+      set master [get_property $inst ref_name]
+      if {![regexp {^sg13g2_buf_(1|2|4|8)$} $master] || $name in $resized} {
+        continue
+      }
+      replace_cell $inst sg13g2_buf_16
+      lappend resized $name
+      puts [format "eco: clock pin %s, %.3f ns of slew on %s, its driver %s resized from %s to sg13g2_buf_16" \
+        [get_full_name $pin] $slew [get_full_name $net] $name $master]
+    }
+  }
+  return [llength $resized]
+}
+
 # Drive each register clock pin whose slew is over the limit (in ns) through a buffer of its own, beside the
 # register. The tree builder hangs a few registers on trunk nets far from their drivers: in r13b ten clock pins had
 # up to 709 ps of slew at typical, against 150 ps, the worst 818 um from its driver. The limit is taken at the slow
@@ -553,6 +582,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   # Buffer the register clock pins with too much slew, before the repairs see them. The incremental route is
   # open first, so that the router knows the new nets: in r21, where they were made before it, ten of them were
   # left partly routed (sign-off's parasitics check), the likeliest cause being that the router never saw them.
+  puts "eco: round $round, [strengthen_slow_clock_drivers 0.18] clock drivers strengthened"
   set clock_nets [buffer_slow_clock_pins 0.18]
   set clock_nets [dict merge $clock_nets [delay_early_srams 0.22]]
   puts "eco: round $round, [dict size $clock_nets] clock nets changed"
@@ -657,27 +687,16 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   write_db $build_dir/6_3_eco_preroute.odb
   puts "eco: round $round, database before detailed route written"
 
+  # Route every signal and clock net in full, from the global-route guides, whenever the round changed anything.
+  # An incremental detailed route in a later session than the detailed-route stage reads the wide-rule clock wires
+  # back and breaks some of them without a marker: on r25b's detailed-route database a plain detailed_route with
+  # no change at all left 38 of the 403 wide-rule nets extracted in part, and setting their wires FIXED changed
+  # nothing. The detailed-route stage, which routes every net from nothing in a new session, leaves none open, so
+  # the round routes as that stage does. The check of the new extraction below still reads every net.
   set branch kept
   set rounds 0
   set result {done 0}
   if {[dict size $touched] > 0} {
-    set branch incremental
-    lassign [route_touched $drc_report] result rounds
-    if {$rounds > 0} {
-      set branch retry
-    }
-  } else {
-    puts "eco: nothing changed, the routes are kept"
-  }
-
-  # Repair the antennas that the stage's own routes broke again.
-  lassign [repair_routed_antennas $drc_report $result] result retries
-  incr rounds $retries
-
-  # Fall back to routing every net in full, from the global-route guides, when the rounds end with an error or with
-  # markers.
-  if {$result ne {done 0}} {
-    puts "eco: $branch route ended with $result, every signal net is routed again"
     set branch full
     set cleared 0
     foreach net [$block getNets] {
@@ -687,19 +706,20 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
         incr cleared
       }
     }
-    puts "eco: $cleared wires cleared"
+    puts "eco: round $round, $cleared wires cleared, every signal and clock net is routed in full"
     pin_access
     set result [route_detailed $drc_report -no_pin_access]
     if {[lindex $result 0] ne "done"} {
       error "eco: full route ended with $result"
     }
 
-    # Repair the antennas of the full route too: in r21c it left 41 nets over the ratio.
-    lassign [repair_routed_antennas $drc_report $result] result retries
-    incr rounds $retries
+    # Repair the antennas of the full route: in r21c it left 41 nets over the ratio.
+    lassign [repair_routed_antennas $drc_report $result] result rounds
     if {[lindex $result 0] ne "done"} {
       error "eco: antenna rounds after the full route ended with $result"
     }
+  } else {
+    puts "eco: nothing changed, the routes are kept"
   }
   set violations [lindex $result 1]
   puts "eco: round $round, $branch route, $rounds retries, $violations violations left"
