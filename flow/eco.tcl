@@ -412,6 +412,66 @@ proc delay_early_srams {limit} {
   return $changed
 }
 
+# Delay the clock of each clock gate copy whose enable misses setup, through a buffer at its clock pin, where the
+# design's setup at the slow corner gets no worse by it. A gate copy sits below its tap, beside the registers it
+# drives, so its clock pin is clocked earlier than the registers that launch its enable: in r25b the five setup
+# misses left at sign-off (-0.068 ns, 0.268 ns in all) all ended at result-buffer gate enables, from
+# u_result_buffer/almost_full. The buffer moves the gate's registers later by the same amount, so a change that
+# costs their outgoing paths more than it gains is taken back; the hold repair that follows sees the rest.
+# Return the clock nets changed, by name.
+proc delay_late_gate_clocks {} {
+  set block [ord::get_db_block]
+  set scene [sta::find_scene slow]
+  set changed [dict create]
+  set index 0
+  foreach cell [get_cells -quiet -filter "ref_name == sg13g2_slgcp_1"] {
+    set enable ""
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin lib_pin_name] eq "GATE"} {
+        set enable $pin
+      }
+    }
+    if {$enable eq ""} {
+      error "eco: clock gate [get_full_name $cell] has no GATE pin"
+    }
+    set slack [get_property $enable slack_max]
+    if {![string is double -strict $slack] || $slack >= 0.0} {
+      continue
+    }
+    set worst [sta::worst_slack_scene $scene max]
+    set total [sta::total_negative_slack_scene_cmd $scene max]
+    set inst [sta::sta_to_db_inst $cell]
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    while {[$block findInst eco_gate_clock_buffer_$index] ne "NULL"} {
+      incr index
+    }
+    set name eco_gate_clock_buffer_$index
+    set nets [buffer_clock_pin $iterm $name {*}[$inst getLocation]]
+    set new_slack [get_property $enable slack_max]
+    set new_worst [sta::worst_slack_scene $scene max]
+    set new_total [sta::total_negative_slack_scene_cmd $scene max]
+    set line [format "eco: clock gate %s, enable slack %.3f ns, %.3f ns through %s; setup WNS %.3f to %.3f ns, TNS %.3f to\
+      %.3f ns" [get_full_name $cell] $slack $new_slack $name [expr {$worst * 1e9}] \
+      [expr {$new_worst * 1e9}] [expr {$total * 1e9}] [expr {$new_total * 1e9}]]
+    if {$new_slack > $slack && $new_worst >= $worst && $new_total >= $total} {
+      set changed [dict merge $changed $nets]
+      puts "$line, kept"
+      continue
+    }
+    set buffer [$block findInst $name]
+    set output [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm X] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    puts "$line, taken back"
+  }
+  return $changed
+}
+
 # Strengthen the drivers of the pins over their slew or load limit on the extraction that is loaded, at the slow and
 # fast corners. repair_design judges the nets by wire-load models here (EST-0027: the extraction is read, not
 # estimated), and on r21's ECO database it found 5 of the 8 slews and left all 8, and the 3 loads. A driver with a
@@ -606,6 +666,9 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -setup_margin 0.05
   unset_dont_touch $delay_cells
   report_corners "eco: round $round, after resizing for setup, on the old extraction"
+  set gate_nets [delay_late_gate_clocks]
+  set clock_nets [dict merge $clock_nets $gate_nets]
+  puts "eco: round $round, [dict size $gate_nets] clock nets changed for the clock gates"
   puts "eco: round $round, [strengthen_drivers] drivers strengthened"
 
   # Repair the hold that the larger cells lose.
