@@ -581,16 +581,18 @@ proc repair_routed_antennas {drc_report result} {
   return [list $result $rounds]
 }
 
-# Return whether another round is needed: hold, slew or load still missed on the new extraction, or antenna nets
-# left.
+# Return whether another round is needed: setup at slow, hold, slew or load still missed on the new extraction, or
+# antenna nets left. Setup counts since the later rounds route incrementally: in r26, whose rounds each routed in
+# full, the first round's routes left -0.257 ns of setup that its resizing had cleared on the old extraction.
 proc eco_needed {round antenna_nets} {
+  set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
   set hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min],
     [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e9}]
   set slews [sta::max_slew_violation_count]
   set loads [sta::max_capacitance_violation_count]
-  puts [format "eco: round %d left hold WNS %.3f ns, %d slew and %d load violations, %d antenna nets" $round $hold \
-    $slews $loads $antenna_nets]
-  return [expr {$hold < 0.0 || $slews > 0 || $loads > 0 || $antenna_nets > 0}]
+  puts [format "eco: round %d left setup WNS %.3f ns at slow, hold WNS %.3f ns, %d slew and %d load violations, %d\
+    antenna nets" $round $setup $hold $slews $loads $antenna_nets]
+  return [expr {$setup < 0.0 || $hold < 0.0 || $slews > 0 || $loads > 0 || $antenna_nets > 0}]
 }
 
 # Write the database, then extract its routes, as the detailed-route stage does, and time both corners from them.
@@ -608,11 +610,11 @@ read_spef -corner slow $build_dir/6_2_route.slow.spef
 read_spef -corner fast $build_dir/6_2_route.fast.spef
 report_corners "eco: before"
 
-# Repair in rounds, each timed from the extraction of the last one's routes, while hold, slews or loads are
+# Repair in rounds, each timed from the extraction of the last one's routes, while setup, hold, slews or loads are
 # missed. The repairs of one round are estimated on the old wires, and their new routes can miss again: in r13b
 # the first round left 22 pins over their load limit at sign-off's slow corner.
 set drc_report $build_dir/reports/6_3_route_drc.rpt
-set max_rounds 2
+set max_rounds 3
 
 # Hold repair keeps this much setup slack (ns) on the paths that it delays. The repairs time the nets that they
 # make without wires, since the extraction read has none for them (EST-0027 in the log: wire-load models, of
@@ -750,16 +752,33 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   write_db $build_dir/6_3_eco_preroute.odb
   puts "eco: round $round, database before detailed route written"
 
-  # Route every signal and clock net in full, from the global-route guides, whenever the round changed anything.
-  # An incremental detailed route in a later session than the detailed-route stage reads the wide-rule clock wires
-  # back and breaks some of them without a marker: on r25b's detailed-route database a plain detailed_route with
-  # no change at all left 38 of the 403 wide-rule nets extracted in part, and setting their wires FIXED changed
-  # nothing. The detailed-route stage, which routes every net from nothing in a new session, leaves none open, so
-  # the round routes as that stage does. The check of the new extraction below still reads every net.
+  # The first round routes every signal and clock net in full, from the global-route guides; later rounds route
+  # only the nets that they touched. An incremental detailed route in a later session than the one that wrote the
+  # wires reads the wide-rule clock wires back and breaks some of them without a marker: on r25b's detailed-route
+  # database a plain detailed_route with no change at all left 38 of the 403 wide-rule nets extracted in part, and
+  # setting their wires FIXED changed nothing. Wires that the router wrote in the same session stay whole: in r26
+  # the two antenna rounds after the first round's full route were incremental and left no net extracted in part.
+  # The detailed-route stage, which routes every net from nothing in a new session, leaves none open either. A
+  # full route in each round, as in r26, moved every wire and with it the setup slack (-0.257 ns after the first).
+  # The check of the new extraction below still reads every net.
   set branch kept
   set rounds 0
   set result {done 0}
-  if {[dict size $touched] > 0} {
+  if {[dict size $touched] == 0} {
+    puts "eco: nothing changed, the routes are kept"
+  } elseif {$round > 1} {
+    set branch incremental
+    lassign [route_touched $drc_report] result rounds
+    if {$rounds > 0} {
+      set branch retry
+    }
+    lassign [repair_routed_antennas $drc_report $result] result retries
+    incr rounds $retries
+    if {$result ne {done 0}} {
+      puts "eco: $branch route ended with $result, every signal net is routed again"
+    }
+  }
+  if {[dict size $touched] > 0 && ($round == 1 || $result ne {done 0})} {
     set branch full
     set cleared 0
     foreach net [$block getNets] {
@@ -777,12 +796,11 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     }
 
     # Repair the antennas of the full route: in r21c it left 41 nets over the ratio.
-    lassign [repair_routed_antennas $drc_report $result] result rounds
+    lassign [repair_routed_antennas $drc_report $result] result retries
+    incr rounds $retries
     if {[lindex $result 0] ne "done"} {
       error "eco: antenna rounds after the full route ended with $result"
     }
-  } else {
-    puts "eco: nothing changed, the routes are kept"
   }
   set violations [lindex $result 1]
   puts "eco: round $round, $branch route, $rounds retries, $violations violations left"
