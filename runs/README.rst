@@ -275,6 +275,26 @@ completeness only. "Not run" means the run did not reach that measurement.
      - 1,040 NW.b1 markers inside the SRAMs (``tool:`` row); 47 Min. area markers on Metal4 and Metal5 at the
        open clock nets' stubs
      - 2,433,932 um\ :sup:`2` of cells
+   * - r26
+     - 5470470, ``make droute`` from an empty build folder on a new machine; ECO, final and GDS at 7d34db9, every
+       ECO round routed in full
+     - GDS; sign-off ``--only`` routing, lvs, parasitics, slack, antenna, electrical and clocks
+     - -0.181 (sign-off, 7 endpoints)
+     - -0.39 (sign-off)
+     - -0.008 at fast (sign-off, 2 SRAM data inputs)
+     - 0; 0 router violations; no open net (routing, LVS, parasitics passed); 1 antenna net; 2 SRAM address slews
+     - not run
+     - not measured
+   * - r27
+     - r26's build folder to the detailed route; ECO, final and GDS with the flow of c99939a (first round in full,
+       later rounds incremental, three rounds)
+     - GDS, whole sign-off run
+     - -0.304 after the ECO stage (own extraction)
+     - -2.3 after the ECO stage
+     - +0.032 after the ECO stage
+     - 0; 0 router violations; no net extracted in part; 0 slews, loads and antenna nets on the own extraction
+     - see the record
+     - not measured
 
 The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
 checks, r04 fenced placement (a step back, whose fences were taken out again), r05 the placement of
@@ -293,7 +313,8 @@ scan database. r23 is the designed clock distribution (trunk, H-tree and wide ru
 r24 the clean build to GDS with the flow's constraints corrected, the scan tails on reset flops, every clock gate
 split into copies of eight and the ECO stage's antenna fixes, with r25, the first build with the designed
 distribution (described in the r24 record). r25 and r25b take that build through the ECO stage, and r25b
-through a whole sign-off run (``r25_eco_clock_opens.rst``). Records of single checks stand beside them:
+through a whole sign-off run (``r25_eco_clock_opens.rst``). r26 and r27 are the ECO stage that routes in full,
+which keeps the wide-rule clock nets whole (``r26_full_route_eco.rst``). Records of single checks stand beside them:
 ``reset_x_check.rst``, ``grid_sources.rst``, ``eco_antenna_slew.rst`` and ``mutant_survivors.rst``.
 
 

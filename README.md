@@ -13,16 +13,16 @@ core of 2,081.76 x 2,600.64 um.
 *Final layout of run r24 (commit 0cb7e95): the SRAM column in the north-west, the two lanes in the band below it,
 the chain strip along the south edge, and the TopMetal1 supply straps running north to south.*
 
-**Not signed off.** The RTL is frozen at commit e9a371e. The latest macro is run r25b: the designed clock
-distribution built by `make` from an empty build folder through detailed route (commit d096fda, every stage at
-eight threads), and the ECO, final and GDS stages of commit 5d313d8; every stage input of its build folder
-matches commit 8fd3e12, so `make gds` there gives its databases. Its whole `signoff run` ended in SIGNOFF FAIL:
-the ECO stage's incremental detailed route left 35 nets of the clock H-tree and trunks open, which the routing,
-LVS and parasitics checks read, and setup misses by 0.068 ns. The flow now finds and routes such nets again in
-each ECO round (commit 255654c), which no run has been through yet. The last run without opens, r24 (commit
-0cb7e95, the earlier clock tree), ended in SIGNOFF OPEN with setup -0.254 ns and the DRC `tool:` row. Figures
-in this page come from run r25b unless a row names another run; the hand-off views and the correlation were
-built from r25b's final database, and the two-copy top's last sign-off run was on r24's views. The run records
+**Not signed off.** The RTL is frozen at commit e9a371e. The latest macros are runs r26 and r27: `make` from an
+empty build folder through detailed route at commit 5470470 (every stage at eight threads), then the ECO, final
+and GDS stages of commit 7d34db9 (r26) and of a checkout whose flow equals commit c99939a (r27, so `make gds`
+at c99939a gives its databases). The ECO stage now routes every net in full in its first round, which keeps the
+wide-rule clock nets whole: r26's sign-off routing, LVS and parasitics checks found no open net, where r25b had
+35. The clock distribution meets all three clock targets on r27's routed and extracted ECO database (2.518 ns
+of insertion, 0.562 ns of skew). Setup is still missed: -0.181 ns in r26's sign-off run, -0.304 ns on r27's own
+extraction, because each ECO round's repairs, timed without wires on their new nets, lose their gain once
+routed. Figures in this page come from r26 and r27 unless a row names another run; the hand-off views, the
+correlation and the two-copy top's figures are those of earlier runs until rows say otherwise. The run records
 are in `runs/`, with the table of all runs in `runs/README.rst`.
 
 ## Targets and results
@@ -32,16 +32,16 @@ uncertainty, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup WNS | 7.14 ns (140 MHz), at least 0 ns | -0.068 ns on 5 endpoints, a clock-gate enable in the result buffer (missed); r24: -0.254 ns | r25b, whole sign-off run |
-| Hold WNS, every mode and corner | at least 0 ns, 50 ps uncertainty | +0.029 ns at fast, met in `func` and `shift` | r25b, whole sign-off run |
+| Core clock, setup WNS | 7.14 ns (140 MHz), at least 0 ns | -0.181 ns on 7 endpoints in r26 (u_axi_slave/req_addr[5] to u_registers/ack_rdata[14], through an o21ai_1 and a nand4_1 on long wires); -0.304 ns on r27's own extraction (missed); r25b: -0.068 ns | r26, sign-off `--only` run; r27, ECO stage |
+| Hold WNS, every mode and corner | at least 0 ns, 50 ps uncertainty | -0.008 ns at fast on 2 SRAM data inputs in r26 (missed); +0.032 ns on r27's own extraction | r26, sign-off `--only` run; r27, ECO stage |
 | AXI clock | 14.28 ns, synchronous half-rate of `clk`, no asynchronous clock | timed with `clk` as single-cycle paths; the only crossings are the two reset synchronizers | r24 and r25b, whole sign-off runs |
 | Scan shift mode | 40 ns (25 MHz), setup and hold met | setup +25.03 ns at slow, hold as in the hold row | r24, whole sign-off run |
 | Port budgets | track 3.6 ns, chain 2.5 ns, AXI 6.4 ns, in and out | met inside the slack rows above | r24 and r25b, whole sign-off runs |
-| Slew, capacitance and fanout | the kit's limits, fanout 8 | none over its limit | r24 and r25b, whole sign-off runs |
+| Slew, capacitance and fanout | the kit's limits, fanout 8 | r26: 2 SRAM address pins at 0.619 ns against 0.595 ns at slow (missed); r27: none on the ECO stage's own extraction | r26, sign-off `--only` run; r27, ECO stage |
 | Pin edges and abutment | chain in west, chain out east, each pair in the same layer and offset; track south; AXI, clocks and scan north | 114 of 114 chain pin pairs match on Metal3, and the two copies of the test top abut pin to pin | r24 views and test top |
 | Outline | rectangle, height 1.25 times width, 56% utilization, die at most 5,514,100 um2 | core 2,081.76 x 2,600.64 um, die 5,514,009 um2, 2,433,932 um2 of standard cells (50.1% above synthesis; r24: 2,593,059, 59.9%) | outline frozen at commit 59ffd9b; r25b, `make area-classes` |
-| Routing layers | signals on Metal1 to Metal5, supply up to TopMetal1, TopMetal2 left to the chip | met; the routing check failed on the 35 open clock nets and 47 Min_Area markers at their stubs | r25b, whole sign-off run |
-| Clock insertion delay / skew / SRAM advance | at most 2.7 ns / 0.6 ns / 0.3 ns | 2.488 ns / 0.627 ns (missed) / 0.190 ns, read through the partial extraction of the 35 open H-tree nets; the three registers that the ECO buffered for clock slew are the latest; r24: 3.923 / 1.120 / 0.747 ns | r25b, `make check-clock` on the ECO database with its extraction |
+| Routing layers | signals on Metal1 to Metal5, supply up to TopMetal1, TopMetal2 left to the chip | met; no open net and no router marker | r26, sign-off `--only` run |
+| Clock insertion delay / skew / SRAM advance | at most 2.7 ns / 0.6 ns / 0.3 ns | 2.518 ns / 0.562 ns / 0.197 ns (met); r26: 2.527 / 0.571 / 0.188 ns; r25b: 2.488 / 0.627 / 0.190 ns, through 35 open nets | r27, `make check-clock` on the ECO database with its extraction |
 | Static IR drop inside the macro | at most 2% a rail | passed (the ir check, fed where the test top's TopMetal2 straps cross the TopMetal1 pins); r24: 0.22% on each rail | r25b, whole sign-off run |
 | Static IR drop of the chip's grid | at most 1% a rail (3% in all with the macro's share) | 0.11% on VDD and 0.10% on VSS in the test top's TopMetal2 grid; the run on r24's views passed with both copies drawing no power, so it does not count their load | r13 views, the test top's sign-off ir check |
 | Chain pass-through, no local result waiting (`bench_max_chain_cycles`) | at most 3 cycles | 3 | r24 and r25b, whole sign-off runs |
@@ -51,9 +51,9 @@ uncertainty, unless a row says otherwise.
 | Full scan and clock gating | every flop on a chain, eight chains, no chain across clocks, every chain ending on a reset flop | 16,654 of 16,654 flops on 8 chains (86 on chain 7 on `aclk`), 1,787 clock gates after the split | r24, `make scan-shift` |
 | Scan shift through every chain | each chain shifts its pattern | passed | r25b, `make scan-shift` |
 | No control output unknown after reset (four-state simulation) | every control output known, after each reset alone and both together | passed on the RTL and the routed netlist | r25b, `make reset-x` |
-| Antennas | no net over the kit's ratio | none | r25b, whole sign-off run |
+| Antennas | no net over the kit's ratio | r26: one net, u_bank_a/access_enable, at a ratio of 233 against 200 (missed); r27: none on the ECO stage's check | r26, sign-off `--only` run; r27, ECO stage |
 | DRC, the kit's main and extra rules | no marker | 1,040 NW.b1 markers, all inside the SRAM outlines where the check strips the SRAMs' taps (a `tool:` row; `make check-wells` finds no well marker on the GDS), and 47 Min. area markers on Metal4 and Metal5 (M4.d 15, M5.d 32) at the stubs of the open clock nets | r25b, whole sign-off run; `make check-wells` on r25b's GDS |
-| LVS | clean | 35 opens, the clock H-tree and trunk nets that the ECO stage broke (failed); r24: passed | r25b, whole sign-off run |
+| LVS | clean | passed, no open net; r25b: 35 opens | r26, sign-off `--only` run |
 | Equivalence, crossings, gate-level simulation | pass | passed | r25b, whole sign-off run |
 | Line and branch coverage | at least 90% | 99.0% lines, 96.8% branches | r24 and r25b, whole sign-off runs |
 | Mutants caught, all modules / control | at least 85% / 70% | 93% / 95% (r24: 93% / 90%); every survivor of r24's draw is argued in `runs/mutant_survivors.rst` | r25b, whole sign-off run |
@@ -74,26 +74,24 @@ Closed:
 - Constraints for `func` and `shift` and the flow's own constraints (`constraints/`), synthesis, and the project's
   own floorplan, power grid, placement, scan, port buffer, clock tree, routing, ECO and final stages (`flow/`), to
   the GDS from an empty build folder.
-- The frozen outline, equivalence, crossings, antennas, the power grid and the macro's static drop (LVS passed in
-  r24, and fails in r25b on the open clock nets below).
+- The frozen outline, equivalence, crossings, the power grid and the macro's static drop, and routing and LVS
+  with no open net (r26).
+- The designed clock distribution: insertion 2.518 ns, skew 0.562 ns and every SRAM at most 0.197 ns ahead of
+  its channel registers on r27's routed and extracted ECO database (`make check-clock`).
 - The four-state reset check with each reset alone and both together, and the scan shift through every chain, on
   r25b's routed netlist.
 - The hand-off view scripts (`make views`), the two-copy test top, flat timing and the correlation script.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- The ECO stage's incremental detailed route left 35 nets of the clock H-tree and trunks open in r25b, with no
-  router marker; sign-off's routing, LVS and parasitics checks fail on them, and DRC reads 47 minimum-area
-  markers at their stubs. The detailed route's database has none. Each ECO round now finds such nets from its
-  own extraction, routes them again up to three times and stops with an error if any stays open; trials show
-  that any detailed route in a later session, even with no change and with the nets' wires set FIXED, opens
-  some 38 wide-rule clock nets, so the router has yet to be kept off those wires.
-  No run has been through the stage since. Details in `runs/r25_eco_clock_opens.rst`.
-- Setup misses by 0.068 ns on 5 endpoints in r25b (r24: 0.254 ns), on a clock-gate enable in the result buffer.
-  The ECO's hold repair now keeps 0.3 ns of setup slack, which removed r24's miss through a delay cell.
-- Clock skew reads 0.627 ns against 0.6 ns in r25b, with insertion (2.488 ns) and every SRAM's advance (at most
-  0.190 ns) met, read through the open nets' partial extraction. The three registers that the ECO drives through
-  a clock buffer of their own, for 0.19 ns of clock slew, are the tree's latest.
+- Setup at slow: -0.181 ns in r26's sign-off run and -0.304 ns on r27's own extraction. Each ECO round meets
+  setup by resizing on the old extraction and loses it once its own routes are extracted; neither routing every
+  net in full each round (r26) nor routing only the touched nets after the first round (r27, three rounds) made
+  it converge. The repairs time the nets that they make without wires; the next step is to give the resizing a
+  margin for that, and to find why each round's `repair_design` buffers 46 to 94 nets again. Details in
+  `runs/r26_full_route_eco.rst`.
+- Hold (-0.008 ns at fast on two SRAM data inputs), two SRAM address slews (0.619 ns against 0.595 ns) and one
+  antenna net in r26's sign-off run; r27's own extraction reads none of them.
 - The macro's DRC reads NW.b1 markers inside the kit's SRAMs, which the check strips of their taps (a `tool:`
   row, with `make check-wells` standing in, which passed on r25b's GDS).
 - The test top's DRC needs more memory than the machine has (a `tool:` row, with `make check-drc-deep` standing
