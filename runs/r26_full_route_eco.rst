@@ -108,6 +108,25 @@ checked; if they do, every round's diodes bring new fanout buffers and new nets 
 What is open
 ------------
 
+Sign-off of r27
+---------------
+
+``signoff run signoff/bonito_hcf.toml --record -j 8`` in r27's checkout; the groups that had ended when this
+record was written: lock, design, size, bench, coverage, structure, placement, antenna, equiv, grid,
+parasitics, electrical, corners, crossings and macros passed. So the antenna net, the slews and the partial
+parasitics of earlier runs are gone. slack is open: setup -0.304 ns at slow on 13 endpoints (2.296 ns in all),
+hold -0.0016 ns at fast from the port scan_in[2] to u_builder/ty[7]'s scan input, in both modes.
+
+The worst setup path (``setup_path_r27.txt``) ends at a clock gate copy's enable in the pair queue. Its
+a21oi_2 (``u_pair_queue/_4243_``) drives 252 fF with 1.63 ns of slew and 1.27 ns of delay, and behind it the
+enable passes eight fanout buffers in a chain, most of them named by the ECO rounds (fanout331xx, 332xx). A
+probe that counts each net's loads with and without the antenna diodes (``fanout_probe.tcl``, output in
+``fanout_probe_r27.txt``) finds 40 nets of r27's ECO database over a fanout of 8 only when the diodes count,
+such as net33247 with 2 loads and 15 diodes. So the ECO's ``repair_design`` buffers nets for the diodes that
+the antenna repairs put on them, which sign-off does not count as fanout, and each round deepens the enable
+trees of the gate copies. The 108 nets over 8 without the diodes were not examined; sign-off's electrical
+group passed on them.
+
 Own checks on r27
 -----------------
 
@@ -121,12 +140,13 @@ which the resized drive buffers made unneeded.
 What is open
 ------------
 
-- Setup at slow (-0.181 ns in r26's sign-off run, -0.304 ns on r27's own extraction). Next: give the ECO's setup
-  resizing a margin for the wire that its new nets will get (it keeps 0.05 ns; the rounds lost 0.18 to 0.30 ns
-  once routed), and find why each round's ``repair_design`` buffers 46 to 94 nets again, including whether
-  the antenna diodes count as fanout there. Judge it on r26's detailed route (``make gds`` reruns only the ECO,
-  final and GDS stages).
-- r26's hold (-0.008 ns at fast), two SRAM address slews and one antenna net, which r27's own extraction does
-  not read.
+- Setup at slow (-0.181 ns in r26's sign-off run, -0.304 ns in r27's). Next: keep the ECO's ``repair_design``
+  from buffering for antenna diodes (sign-off does not count them as fanout), so that the rounds stop deepening
+  the gate-copy enable trees, and give the setup resizing a margin for the wire that its new nets will get (it
+  keeps 0.05 ns; the rounds lost 0.18 to 0.30 ns once routed). Judge it on r26's detailed route (``make gds``
+  reruns only the ECO, final and GDS stages).
+- Hold -0.0016 ns at fast from the port scan_in[2] in r27's sign-off run.
+- r26's hold (-0.008 ns at fast), two SRAM address slews and one antenna net; r27's sign-off run reads none of
+  them.
 - The drc ``tool:`` row (NW.b1 inside the SRAMs), the views, correlation and two-copy top on the new database,
   and the release run.

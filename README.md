@@ -8,10 +8,11 @@ decays. Results leave on a 112-bit credit-controlled chain that passes through a
 registers sit behind an AXI4-Lite port on a half-rate clock. The macro holds about 100,000 cells and six SRAMs on a
 core of 2,081.76 x 2,600.64 um.
 
-![Routed layout of run r24](doc/images/routed_r24.png)
+![Routed layout of run r27](doc/images/routed_r27.png)
 
-*Final layout of run r24 (commit 0cb7e95): the SRAM column in the north-west, the two lanes in the band below it,
-the chain strip along the south edge, and the TopMetal1 supply straps running north to south.*
+*Final layout of run r27 (flow of commit c99939a, `make build/bonito_hcf/6_final.png`): the SRAM column in the
+north-west, the two lanes in the band below it, the chain strip along the south edge, and the TopMetal1
+supply straps running north to south.*
 
 **Not signed off.** The RTL is frozen at commit e9a371e. The latest macros are runs r26 and r27: `make` from an
 empty build folder through detailed route at commit 5470470 (every stage at eight threads), then the ECO, final
@@ -19,9 +20,9 @@ and GDS stages of commit 7d34db9 (r26) and of a checkout whose flow equals commi
 at c99939a gives its databases). The ECO stage now routes every net in full in its first round, which keeps the
 wide-rule clock nets whole: r26's sign-off routing, LVS and parasitics checks found no open net, where r25b had
 35. The clock distribution meets all three clock targets on r27's routed and extracted ECO database (2.518 ns
-of insertion, 0.562 ns of skew). Setup is still missed: -0.181 ns in r26's sign-off run, -0.304 ns on r27's own
-extraction, because each ECO round's repairs, timed without wires on their new nets, lose their gain once
-routed. Figures in this page come from r26 and r27 unless a row names another run; the hand-off views, the
+of insertion, 0.562 ns of skew). Setup is still missed: -0.304 ns in r27's sign-off run (-0.181 ns in r26's), because
+each ECO round's repairs, timed without wires on their new nets, lose their gain once routed, and the rounds
+buffer nets for the antenna diodes on them, which deepens the clock gates' enable trees. Figures in this page come from r26 and r27 unless a row names another run; the hand-off views, the
 correlation and the two-copy top's figures are those of earlier runs until rows say otherwise. The run records
 are in `runs/`, with the table of all runs in `runs/README.rst`.
 
@@ -32,12 +33,12 @@ uncertainty, unless a row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup WNS | 7.14 ns (140 MHz), at least 0 ns | -0.181 ns on 7 endpoints in r26 (u_axi_slave/req_addr[5] to u_registers/ack_rdata[14], through an o21ai_1 and a nand4_1 on long wires); -0.304 ns on r27's own extraction (missed); r25b: -0.068 ns | r26, sign-off `--only` run; r27, ECO stage |
-| Hold WNS, every mode and corner | at least 0 ns, 50 ps uncertainty | -0.008 ns at fast on 2 SRAM data inputs in r26 (missed); +0.032 ns on r27's own extraction | r26, sign-off `--only` run; r27, ECO stage |
+| Core clock, setup WNS | 7.14 ns (140 MHz), at least 0 ns | -0.304 ns on 13 endpoints (2.296 ns in all), worst at a pair-queue clock gate enable behind a weak a21oi_2 and a chain of eight ECO fanout buffers (missed); r26: -0.181 ns; r25b: -0.068 ns | r27, whole sign-off run |
+| Hold WNS, every mode and corner | at least 0 ns, 50 ps uncertainty | -0.0016 ns at fast from the port scan_in[2] to a scan input, in `func` and `shift` (missed); r26: -0.008 ns | r27, whole sign-off run |
 | AXI clock | 14.28 ns, synchronous half-rate of `clk`, no asynchronous clock | timed with `clk` as single-cycle paths; the only crossings are the two reset synchronizers | r24 and r25b, whole sign-off runs |
 | Scan shift mode | 40 ns (25 MHz), setup and hold met | setup +25.03 ns at slow, hold as in the hold row | r24, whole sign-off run |
 | Port budgets | track 3.6 ns, chain 2.5 ns, AXI 6.4 ns, in and out | met inside the slack rows above | r24 and r25b, whole sign-off runs |
-| Slew, capacitance and fanout | the kit's limits, fanout 8 | r26: 2 SRAM address pins at 0.619 ns against 0.595 ns at slow (missed); r27: none on the ECO stage's own extraction | r26, sign-off `--only` run; r27, ECO stage |
+| Slew, capacitance and fanout | the kit's limits, fanout 8 | none over its limit; r26: 2 SRAM address pins at 0.619 ns against 0.595 ns | r27, whole sign-off run |
 | Pin edges and abutment | chain in west, chain out east, each pair in the same layer and offset; track south; AXI, clocks and scan north | 114 of 114 chain pin pairs match on Metal3, and the two copies of the test top abut pin to pin | r24 views and test top |
 | Outline | rectangle, height 1.25 times width, 56% utilization, die at most 5,514,100 um2 | core 2,081.76 x 2,600.64 um, die 5,514,009 um2, 2,433,932 um2 of standard cells (50.1% above synthesis; r24: 2,593,059, 59.9%) | outline frozen at commit 59ffd9b; r25b, `make area-classes` |
 | Routing layers | signals on Metal1 to Metal5, supply up to TopMetal1, TopMetal2 left to the chip | met; no open net and no router marker | r26, sign-off `--only` run |
@@ -51,7 +52,7 @@ uncertainty, unless a row says otherwise.
 | Full scan and clock gating | every flop on a chain, eight chains, no chain across clocks, every chain ending on a reset flop | 16,654 of 16,654 flops on 8 chains (86 on chain 7 on `aclk`), 1,787 clock gates after the split | r24, `make scan-shift` |
 | Scan shift through every chain | each chain shifts its pattern | passed | r25b, `make scan-shift` |
 | No control output unknown after reset (four-state simulation) | every control output known, after each reset alone and both together | passed on the RTL and the routed netlist | r25b, `make reset-x` |
-| Antennas | no net over the kit's ratio | r26: one net, u_bank_a/access_enable, at a ratio of 233 against 200 (missed); r27: none on the ECO stage's check | r26, sign-off `--only` run; r27, ECO stage |
+| Antennas | no net over the kit's ratio | none; r26: one net at a ratio of 233 | r27, whole sign-off run |
 | DRC, the kit's main and extra rules | no marker | 1,040 NW.b1 markers, all inside the SRAM outlines where the check strips the SRAMs' taps (a `tool:` row; `make check-wells` finds no well marker on the GDS), and 47 Min. area markers on Metal4 and Metal5 (M4.d 15, M5.d 32) at the stubs of the open clock nets | r25b, whole sign-off run; `make check-wells` on r25b's GDS |
 | LVS | clean | passed, no open net; r25b: 35 opens | r26, sign-off `--only` run |
 | Equivalence, crossings, gate-level simulation | pass | passed | r25b, whole sign-off run |
@@ -84,14 +85,14 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup at slow: -0.181 ns in r26's sign-off run and -0.304 ns on r27's own extraction. Each ECO round meets
-  setup by resizing on the old extraction and loses it once its own routes are extracted; neither routing every
-  net in full each round (r26) nor routing only the touched nets after the first round (r27, three rounds) made
-  it converge. The repairs time the nets that they make without wires; the next step is to give the resizing a
-  margin for that, and to find why each round's `repair_design` buffers 46 to 94 nets again. Details in
-  `runs/r26_full_route_eco.rst`.
-- Hold (-0.008 ns at fast on two SRAM data inputs), two SRAM address slews (0.619 ns against 0.595 ns) and one
-  antenna net in r26's sign-off run; r27's own extraction reads none of them.
+- Setup at slow: -0.304 ns in r27's sign-off run, -0.181 ns in r26's. Each ECO round meets setup by resizing on
+  the old extraction and loses it once its own routes are extracted; neither routing every net in full each
+  round (r26) nor routing only the touched nets after the first round (r27, three rounds) made it converge. The
+  rounds' `repair_design` buffers nets for the antenna diodes on them (40 nets of r27 are over a fanout of 8
+  only with the diodes counted, which sign-off does not count), and r27's worst path runs through a chain of
+  eight such buffers to a clock gate enable. Details and the next step in `runs/r26_full_route_eco.rst`.
+- Hold -0.0016 ns at fast from the port scan_in[2] in r27 (r26: -0.008 ns on two SRAM data inputs, with two
+  SRAM address slews and one antenna net, none of which r27 reads).
 - The macro's DRC reads NW.b1 markers inside the kit's SRAMs, which the check strips of their taps (a `tool:`
   row, with `make check-wells` standing in, which passed on r25b's GDS).
 - The test top's DRC needs more memory than the machine has (a `tool:` row, with `make check-drc-deep` standing
