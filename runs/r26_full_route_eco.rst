@@ -105,6 +105,24 @@ gate whose load the round rebuffered looks fast until its new wire is extracted.
 the antenna repairs place count as fanout there (sign-off counts them as capacitance only) has not been
 checked; if they do, every round's diodes bring new fanout buffers and new nets into the next.
 
+The other own checks in r27's checkout (``own_checks_r27_status.txt``): ``make scan-shift``, ``make reset-x``
+(each reset alone and both together, on the routed netlist), ``make check-floorplan`` and ``make check-wells``
+(no well marker on r27's GDS) passed. ``make check-supply-sources`` stopped the first time, since it reads the
+two-copy top's grid database, which was built later. ``make area-classes`` (``area_classes_r27.txt``): routed
+standard cells 2,434,087 um2, 50.1% above synthesis, with 143,991 um2 of clock buffers, 93,213 of clock gates,
+268,401 of repair buffers, 15,317 of hold cells and 3,919 of diodes.
+
+Views, correlation and the two-copy top on r27
+----------------------------------------------
+
+``make views`` and ``make correlate`` on r27's final database (``correlate_r27_excerpt.txt``): the chain path's
+setup from the models is within +0.044 ns of flat timing at slow, +0.029 ns at typical and +0.017 ns at fast,
+hold within 0.003 ns, against 0.214 ns; passed. The two-copy top's ``signoff run --only`` with every group but
+drc (``signoff_pair_r27_excerpt.txt``): 25 groups passed, slack among them (+0.203 ns setup, +0.037 ns hold).
+Open: sdc, the ``tool:`` row for a top without registers, read again (chain_in_data [2.016, 4.516] ns against
+at most 0); levels, since no whole run of the macro had judged its GDS yet; and lvs, which did not run because
+``make correlate`` does not build the pair's GDS.
+
 What is open
 ------------
 
