@@ -121,7 +121,9 @@ hold within 0.003 ns, against 0.214 ns; passed. The two-copy top's ``signoff run
 drc (``signoff_pair_r27_excerpt.txt``): 25 groups passed, slack among them (+0.203 ns setup, +0.037 ns hold).
 Open: sdc, the ``tool:`` row for a top without registers, read again (chain_in_data [2.016, 4.516] ns against
 at most 0); levels, since no whole run of the macro had judged its GDS yet; and lvs, which did not run because
-``make correlate`` does not build the pair's GDS.
+``make correlate`` does not build the pair's GDS. After ``make pair-gds``, ``signoff run --only lvs``
+(``signoff_pair_lvs_r27_excerpt.txt``) passed 10 of 11 items; inside/bonito_hcf stays open, since the macro
+has no clean run. ``make check-supply-sources`` then passed (``supply_sources_r27.txt``).
 
 What is open
 ------------
