@@ -288,13 +288,13 @@ completeness only. "Not run" means the run did not reach that measurement.
    * - r27
      - r26's build folder to the detailed route; ECO, final and GDS with the flow of c99939a (first round in full,
        later rounds incremental, three rounds)
-     - GDS, whole sign-off run
-     - -0.304 after the ECO stage (own extraction)
-     - -2.3 after the ECO stage
-     - +0.032 after the ECO stage
-     - 0; 0 router violations; no net extracted in part; 0 slews, loads and antenna nets on the own extraction
-     - see the record
-     - not measured
+     - GDS, whole sign-off run (SIGNOFF OPEN, 27 groups passed)
+     - -0.304 (sign-off, 13 endpoints)
+     - -2.30 (sign-off)
+     - -0.0016 at fast (sign-off, from the port scan_in[2])
+     - 0; 0 router violations; no open net; no antenna net, slew or load miss
+     - 1,040 NW.b1 markers inside the SRAMs (``tool:`` row), no other marker
+     - 2,434,087 um\ :sup:`2` of cells
 
 The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
 checks, r04 fenced placement (a step back, whose fences were taken out again), r05 the placement of

@@ -123,7 +123,8 @@ Open: sdc, the ``tool:`` row for a top without registers, read again (chain_in_d
 at most 0); levels, since no whole run of the macro had judged its GDS yet; and lvs, which did not run because
 ``make correlate`` does not build the pair's GDS. After ``make pair-gds``, ``signoff run --only lvs``
 (``signoff_pair_lvs_r27_excerpt.txt``) passed 10 of 11 items; inside/bonito_hcf stays open, since the macro
-has no clean run. ``make check-supply-sources`` then passed (``supply_sources_r27.txt``).
+has no clean run. ``make check-supply-sources`` then passed (``supply_sources_r27.txt``). After the macro's
+whole run, ``signoff run --only levels`` on the pair read that run's verdict, OPEN, and stays open.
 
 What is open
 ------------
@@ -131,10 +132,11 @@ What is open
 Sign-off of r27
 ---------------
 
-``signoff run signoff/bonito_hcf.toml --record -j 8`` in r27's checkout; the groups that had ended when this
-record was written: lock, design, size, bench, coverage, structure, placement, antenna, equiv, grid,
-parasitics, electrical, corners, crossings and macros passed. So the antenna net, the slews and the partial
-parasitics of earlier runs are gone. slack is open: setup -0.304 ns at slow on 13 endpoints (2.296 ns in all),
+``signoff run signoff/bonito_hcf.toml --record -j 8`` in r27's checkout (``signoff_whole_r27_excerpt.txt``, 88
+minutes) ended in SIGNOFF OPEN: 27 groups passed, routing, lvs, parasitics, antenna and electrical among
+them, so the open nets, the Min. area markers at their stubs, the antenna net and the slews of earlier runs are
+gone. drc is open on its ``tool:`` row alone, read again: the same 1,040 NW.b1 markers inside the SRAM
+outlines and no other marker; ``make check-wells`` found no well marker on the same GDS. slack is open: setup -0.304 ns at slow on 13 endpoints (2.296 ns in all),
 hold -0.0016 ns at fast from the port scan_in[2] to u_builder/ty[7]'s scan input, in both modes.
 
 The worst setup path (``setup_path_r27.txt``) ends at a clock gate copy's enable in the pair queue. Its

@@ -19,7 +19,8 @@ empty build folder through detailed route at commit 5470470 (every stage at eigh
 and GDS stages of commit 7d34db9 (r26) and of a checkout whose flow equals commit c99939a (r27, so `make gds`
 at c99939a gives its databases). The ECO stage now routes every net in full in its first round, which keeps the
 wide-rule clock nets whole: r26's sign-off routing, LVS and parasitics checks found no open net, where r25b had
-35. The clock distribution meets all three clock targets on r27's routed and extracted ECO database (2.518 ns
+35, and r27's whole sign-off run ended in SIGNOFF OPEN with 27 groups passed and only slack and the DRC `tool:`
+row open. The clock distribution meets all three clock targets on r27's routed and extracted ECO database (2.518 ns
 of insertion, 0.562 ns of skew). Setup is still missed: -0.304 ns in r27's sign-off run (-0.181 ns in r26's), because
 each ECO round's repairs, timed without wires on their new nets, lose their gain once routed, and the rounds
 buffer nets for the antenna diodes on them, which deepens the clock gates' enable trees. Figures in this page come from r26 and r27 unless a row names another run; the hand-off views, the
@@ -40,28 +41,28 @@ uncertainty, unless a row says otherwise.
 | Port budgets | track 3.6 ns, chain 2.5 ns, AXI 6.4 ns, in and out | met inside the slack rows above | r24 and r25b, whole sign-off runs |
 | Slew, capacitance and fanout | the kit's limits, fanout 8 | none over its limit; r26: 2 SRAM address pins at 0.619 ns against 0.595 ns | r27, whole sign-off run |
 | Pin edges and abutment | chain in west, chain out east, each pair in the same layer and offset; track south; AXI, clocks and scan north | 114 of 114 chain pin pairs match on Metal3, and the two copies of the test top abut pin to pin | r24 views and test top |
-| Outline | rectangle, height 1.25 times width, 56% utilization, die at most 5,514,100 um2 | core 2,081.76 x 2,600.64 um, die 5,514,009 um2, 2,433,932 um2 of standard cells (50.1% above synthesis; r24: 2,593,059, 59.9%) | outline frozen at commit 59ffd9b; r25b, `make area-classes` |
-| Routing layers | signals on Metal1 to Metal5, supply up to TopMetal1, TopMetal2 left to the chip | met; no open net and no router marker | r26, sign-off `--only` run |
+| Outline | rectangle, height 1.25 times width, 56% utilization, die at most 5,514,100 um2 | core 2,081.76 x 2,600.64 um, die 5,514,009 um2, 2,434,087 um2 of standard cells (50.1% above synthesis; r24: 2,593,059, 59.9%) | outline frozen at commit 59ffd9b; r27, `make area-classes` |
+| Routing layers | signals on Metal1 to Metal5, supply up to TopMetal1, TopMetal2 left to the chip | met; no open net and no router marker | r27, whole sign-off run (and r26) |
 | Clock insertion delay / skew / SRAM advance | at most 2.7 ns / 0.6 ns / 0.3 ns | 2.518 ns / 0.562 ns / 0.197 ns (met); r26: 2.527 / 0.571 / 0.188 ns; r25b: 2.488 / 0.627 / 0.190 ns, through 35 open nets | r27, `make check-clock` on the ECO database with its extraction |
-| Static IR drop inside the macro | at most 2% a rail | passed (the ir check, fed where the test top's TopMetal2 straps cross the TopMetal1 pins); r24: 0.22% on each rail | r25b, whole sign-off run |
+| Static IR drop inside the macro | at most 2% a rail | passed (the ir check, fed where the test top's TopMetal2 straps cross the TopMetal1 pins); r24: 0.22% on each rail | r25b and r27, whole sign-off runs |
 | Static IR drop of the chip's grid | at most 1% a rail (3% in all with the macro's share) | 0.11% on VDD and 0.10% on VSS in the test top's TopMetal2 grid; the run on r24's views passed with both copies drawing no power, so it does not count their load | r13 views, the test top's sign-off ir check |
-| Chain pass-through, no local result waiting (`bench_max_chain_cycles`) | at most 3 cycles | 3 | r24 and r25b, whole sign-off runs |
-| Event period, reference event (`bench_event_cycles`) | at most 5,600 cycles | 5,260 | r24 and r25b, whole sign-off runs |
+| Chain pass-through, no local result waiting (`bench_max_chain_cycles`) | at most 3 cycles | 3 | r24, r25b and r27, whole sign-off runs |
+| Event period, reference event (`bench_event_cycles`) | at most 5,600 cycles | 5,260 | r24, r25b and r27, whole sign-off runs |
 | Lane count (`LANES`) | 2 or 3, the one nearer the planned size | 2 | r01, commit 30c383a |
-| Size | 100,000 planned cells | 102,377 after synthesis | r24 and r25b, whole sign-off runs |
+| Size | 100,000 planned cells | 102,377 after synthesis | r24, r25b and r27, whole sign-off runs |
 | Full scan and clock gating | every flop on a chain, eight chains, no chain across clocks, every chain ending on a reset flop | 16,654 of 16,654 flops on 8 chains (86 on chain 7 on `aclk`), 1,787 clock gates after the split | r24, `make scan-shift` |
-| Scan shift through every chain | each chain shifts its pattern | passed | r25b, `make scan-shift` |
-| No control output unknown after reset (four-state simulation) | every control output known, after each reset alone and both together | passed on the RTL and the routed netlist | r25b, `make reset-x` |
+| Scan shift through every chain | each chain shifts its pattern | passed | r27, `make scan-shift` |
+| No control output unknown after reset (four-state simulation) | every control output known, after each reset alone and both together | passed on the RTL and the routed netlist | r27, `make reset-x` |
 | Antennas | no net over the kit's ratio | none; r26: one net at a ratio of 233 | r27, whole sign-off run |
-| DRC, the kit's main and extra rules | no marker | 1,040 NW.b1 markers, all inside the SRAM outlines where the check strips the SRAMs' taps (a `tool:` row; `make check-wells` finds no well marker on the GDS), and 47 Min. area markers on Metal4 and Metal5 (M4.d 15, M5.d 32) at the stubs of the open clock nets | r25b, whole sign-off run; `make check-wells` on r25b's GDS |
-| LVS | clean | passed, no open net; r25b: 35 opens | r26, sign-off `--only` run |
-| Equivalence, crossings, gate-level simulation | pass | passed | r25b, whole sign-off run |
+| DRC, the kit's main and extra rules | no marker | 1,040 NW.b1 markers, all inside the SRAM outlines where the check strips the SRAMs' taps (a `tool:` row; `make check-wells` finds no well marker on the GDS); no other marker (r25b's Min. area markers at the open nets are gone) | r27, whole sign-off run; `make check-wells` on r27's GDS |
+| LVS | clean | passed, no open net; r25b: 35 opens | r27, whole sign-off run (and r26) |
+| Equivalence, crossings, gate-level simulation | pass | passed | r25b and r27, whole sign-off runs |
 | Line and branch coverage | at least 90% | 99.0% lines, 96.8% branches | r24 and r25b, whole sign-off runs |
 | Mutants caught, all modules / control | at least 85% / 70% | 93% / 95% (r24: 93% / 90%); every survivor of r24's draw is argued in `runs/mutant_survivors.rst` | r25b, whole sign-off run |
 | Timing models | Liberty at slow, typical and fast, with the macro's clock latency | written at all three corners, one session each | r27 views (`make views`) |
 | Chain-path slack, views against flat timing of the two-copy top | within 0.214 ns at each corner | +0.044 ns at slow, +0.029 ns at typical, +0.017 ns at fast (setup; hold within 0.003 ns) | r27 views, `make correlate` |
-| Whole sign-off run of the macro | SIGNOFF PASS | SIGNOFF FAIL: 24 groups passed; routing, lvs and parasitics failed on the 35 open clock nets; slack and drc open (on the pending list); r24: SIGNOFF OPEN, 27 passed | r25b (stage inputs equal to commit 8fd3e12) |
-| Sign-off run of the two-copy top | SIGNOFF PASS | every group but drc: 25 passed; sdc (a `tool:` row) and levels open; lvs did not run (the pair's GDS had not been built) | r27 views, `--only` run |
+| Whole sign-off run of the macro | SIGNOFF PASS | SIGNOFF OPEN: 27 groups passed; slack and drc open, both on the pending list (setup, hold, and the NW.b1 `tool:` row); r25b: SIGNOFF FAIL, 24 passed | r27 (stage inputs equal to commit c99939a) |
+| Sign-off run of the two-copy top | SIGNOFF PASS | every group but drc: 25 passed; sdc (a `tool:` row), levels (the macro is OPEN) and lvs (10 of 11 items; the macro inside is not clean) open | r27 views, `--only` runs |
 
 ## What is closed and what is open
 
@@ -80,7 +81,7 @@ Closed:
 - The designed clock distribution: insertion 2.518 ns, skew 0.562 ns and every SRAM at most 0.197 ns ahead of
   its channel registers on r27's routed and extracted ECO database (`make check-clock`).
 - The four-state reset check with each reset alone and both together, and the scan shift through every chain, on
-  r25b's routed netlist.
+  r27's routed netlist; the floorplan, well and supply-source checks on r27.
 - The hand-off view scripts (`make views`), the two-copy test top, flat timing and the correlation script.
 
 Open (each stands in `signoff/pending` with its figure):
@@ -94,7 +95,8 @@ Open (each stands in `signoff/pending` with its figure):
 - Hold -0.0016 ns at fast from the port scan_in[2] in r27 (r26: -0.008 ns on two SRAM data inputs, with two
   SRAM address slews and one antenna net, none of which r27 reads).
 - The macro's DRC reads NW.b1 markers inside the kit's SRAMs, which the check strips of their taps (a `tool:`
-  row, with `make check-wells` standing in, which passed on r25b's GDS).
+  row, with `make check-wells` standing in, which passed on r27's GDS; read again in r27's whole run: the same
+  1,040 markers and no other).
 - The test top's DRC needs more memory than the machine has (a `tool:` row, with `make check-drc-deep` standing
   in, which passed on the r13 pair and was not rerun since), its LVS and levels wait for a macro run without
   failures, and its port budgets are a `tool:` row for a top without registers (read again on r27's views:
