@@ -4,7 +4,6 @@ source flow/setup.tcl
 source flow/corners.tcl
 read_db $build_dir/6_2_route.odb
 set ::clock_tree_built 1
-read_sdc constraints/bonito_hcf.flow.sdc
 source $platform_dir/setRC.tcl
 source flow/rc.tcl
 source flow/parasitics.tcl
@@ -179,6 +178,44 @@ proc move_stale_diodes {gates} {
   return $nets
 }
 
+
+# Run repair_design with the nets that exceed the fanout limit only when their antenna diodes count held as they
+# are. The library's fanout limit of 8 counts every input pin, and repair_design buffers such nets; sign-off's
+# electrical check leaves the diodes aside ('signoff help timing'). In r27 the three rounds buffered 39, 64 and 40
+# nets for fanout, and the probe of its ECO database found 40 nets over 8 only with their diodes (net33247: 2 loads,
+# 15 diodes). Each buffer left diodes away from their gates, the antenna repair of the next route put new ones on
+# the buffered nets, and the next round buffered those again: r27's worst setup path ran through eight such
+# buffers in a row. Nets held so are left out of the slew and load repair too: the driver strengthening after the
+# resizing judges them on the extraction. Return the number of nets held.
+proc repair_design_beside_diodes {limit} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+      continue
+    }
+    set loads [llength [$net getBTerms]]
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+      } else {
+        incr loads
+      }
+    }
+    if {$diodes > 0 && $loads <= $limit && $loads + $diodes > $limit} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  return [llength $held]
+}
 # Collect the nets of the markers in a router report. The report of the detailed-route stage names them as they
 # were before that stage renamed the tool-made names, so a name that is not found is looked up renamed.
 proc marker_nets {report} {
@@ -480,7 +517,6 @@ proc delay_late_gate_clocks {} {
 # On r21's ECO database, with its extraction read again after the change, no slew or load was left. Return the
 # number of drivers changed.
 proc strengthen_drivers {} {
-  set block [ord::get_db_block]
   set pins {}
   foreach scene {slow fast} {
     foreach check {max_slew max_capacitance} {
@@ -501,6 +537,14 @@ proc strengthen_drivers {} {
       dict set drivers [get_full_name $driver] [get_full_name $net]
     }
   }
+  return [change_drivers $drivers]
+}
+
+# Strengthen a set of drivers, given as a dictionary from driver pin to net, by name: a stronger cell of the same
+# function where the library has one, the next size for a gate or register and two sizes up for a buffer or
+# inverter, else a buffer of its own beside it that takes over all its loads. Return the number changed.
+proc change_drivers {drivers} {
+  set block [ord::get_db_block]
   set index 0
   set changed 0
   dict for {driver net_name} $drivers {
@@ -542,6 +586,35 @@ proc strengthen_drivers {} {
     incr changed
   }
   return $changed
+}
+
+# Strengthen the drivers of the slow stages on the paths that miss setup at slow, or come within a margin (ns) of
+# it, on the extraction that is loaded: each output pin on such a path whose slew at slow is above a limit (ns).
+# The resizing for setup below cannot serve these: it judges new nets without wires, and a gate that has no larger
+# size in the library can only be buffered, which it is not allowed to do. All 13 setup misses of r27's sign-off
+# run end at the enables of clock gate copies, which stand beside the registers that they clock. The worst runs
+# from u_pair_queue/_4243_, an sg13g2_a21oi_2 at y = 468 um, over 1,190 um of wire to a buffer at y = 1,655 um
+# that feeds the copies of g_entry[3]: 252 fF, 1.63 ns of slew and 1.27 ns of delay in that one stage. A buffer
+# beside the driver takes the wire. Return the number of drivers changed.
+proc strengthen_slow_stages {margin slew_limit} {
+  set drivers [dict create]
+  set ends 0
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $margin -sort_by_slack] {
+    incr ends
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "output" ||
+          [get_property $pin slew_max] <= $slew_limit} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      puts [format "eco: stage %s of %s, slew %.3f ns, on a path with %.3f ns of setup slack" [get_full_name $pin] \
+        [get_property [get_cells -of_objects $pin] ref_name] [get_property $pin slew_max] [expr {[$path_end slack] * 1e9}]]
+      dict set drivers [get_full_name $pin] [get_full_name $net]
+    }
+  }
+  puts "eco: [dict size $drivers] slow stages on $ends paths within $margin ns of missing setup"
+  return [change_drivers $drivers]
 }
 
 # Repair the antennas that the stage's own routes broke again (11 nets in r13), as the stock flow's detailed-route
@@ -605,9 +678,15 @@ proc save_and_extract {label} {
   report_corners $label
 }
 
-# time both corners from the routed wires, each with sign-off's scale
+# Time both corners from the routed wires, each with sign-off's scale. The constraints are read after the
+# extraction, as sign-off reads them: their port budgets take the register nearest the mean clock arrival as their
+# reference, and read before it the choice was made without wires. On r27's ECO database, read first, they picked
+# g_lane[0].u_lane/dx[11] for clk, and hold from scan_in[2] to u_builder/ty[7] read +0.054 ns at fast; read after
+# the extraction they picked u_registers/g_counter[2].counter_value[28], whose arrival at fast is within 0.001 ns of
+# the register that sign-off picked from its three corners, and the same path read -0.002 ns, sign-off's figure.
 read_spef -corner slow $build_dir/6_2_route.slow.spef
 read_spef -corner fast $build_dir/6_2_route.fast.spef
+read_sdc constraints/bonito_hcf.flow.sdc
 report_corners "eco: before"
 
 # Repair in rounds, each timed from the extraction of the last one's routes, while setup, hold, slews or loads are
@@ -649,12 +728,15 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set clock_nets [dict merge $clock_nets [delay_early_srams 0.22]]
   puts "eco: round $round, [dict size $clock_nets] clock nets changed"
 
+  # Strengthen the slow stages of the paths near a setup miss while the extraction still holds their wires.
+  puts "eco: round $round, [strengthen_slow_stages 0.2 0.6] slow stages strengthened"
+
   set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
-  repair_design
+  puts "eco: round $round, [repair_design_beside_diodes 8] nets over the fanout limit only with their diodes held"
   unset_dont_use [get_lib_cells sg13g2_dlygate*]
   repair_timing -hold -hold_margin 0.03 -setup_margin $hold_setup_margin
   set_dont_use [get_lib_cells sg13g2_dlygate*]
-  repair_design
+  puts "eco: round $round, [repair_design_beside_diodes 8] nets over the fanout limit only with their diodes held"
 
   # Resize for setup, without buffering or pin swaps, so that each resized cell keeps its nets and their extracted
   # wires. Buffered nets have no parasitics in the old extraction: on the r07 database setup repair's -0.483 ns read
