@@ -210,7 +210,15 @@ proc repair_design_beside_diodes {limit} {
       lappend held $net
     }
   }
-  repair_design
+  # repair_design can stop where a net's global route no longer reaches its pins (RSZ-0074): r28's third round
+  # stopped so on u_builder/u_divider/net16838 after its hold repair. The slews and loads that it leaves are
+  # judged again below on the extraction (strengthen_drivers) and after the route (eco_needed).
+  if {[catch {repair_design} message]} {
+    if {![string match "*RSZ-0074*" $message]} {
+      error $message
+    }
+    puts "eco: repair_design stopped, the slews and loads are left to the later steps: $message"
+  }
   foreach net $held {
     $net setDoNotTouch 0
   }
@@ -582,7 +590,12 @@ proc change_drivers {drivers} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -location [list [expr {double($x) / $dbu}] \
       [expr {double($y) / $dbu}]] -buffer_name eco_drive_buffer_$index -net_name eco_drive_net_$index
-    puts "eco: driver [get_full_name $cell] of $net_name, $master, buffered through eco_drive_buffer_$index"
+    # The name given is taken as a stem, so name the buffer that now stands on the driver's net.
+    set buffers {}
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $driver]] -filter "direction==input"] {
+      lappend buffers [get_full_name [get_cells -of_objects $load]]
+    }
+    puts "eco: driver [get_full_name $cell] of $net_name, $master, buffered through [join $buffers {, }]"
     incr changed
   }
   return $changed
@@ -672,6 +685,10 @@ proc eco_needed {round antenna_nets} {
 proc save_and_extract {label} {
   write_db $::build_dir/6_3_eco.odb
   puts "eco: database written"
+  # Keep a copy of each round's database: make deletes the stage's database when a later round fails.
+  if {[info exists ::round]} {
+    file copy -force $::build_dir/6_3_eco.odb $::build_dir/6_3_eco_round$::round.odb
+  }
   write_corner_spefs $::build_dir/6_3_eco
   read_spef -corner slow $::build_dir/6_3_eco.slow.spef
   read_spef -corner fast $::build_dir/6_3_eco.fast.spef
@@ -701,6 +718,11 @@ set max_rounds 3
 # that it put on u_builder's record_q[80] to ty[5] path in front of a fanout buffer read -0.254 ns of setup at
 # sign-off once its routes were extracted, where the repair had left the path at no less than 0 ns.
 set hold_setup_margin 0.3
+
+# Hold repair aims this far above 0 (ns). Each round routes again every net on an SRAM pin and, in the first
+# round, every net, and the new wires moved hold by more than the 0.03 ns that r28 first aimed for: its first
+# round's route left -0.002 ns at fast (u_axi_slave/axi_rdata[6]), its second -0.008 ns (an SRAM data input).
+set hold_margin 0.06
 for {set round 1} {$round <= $max_rounds} {incr round} {
   # Take out the fill, record every cell and its master, and lock the placed ones. Only the ECO's new and resized
   # cells then move.
@@ -734,7 +756,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
   puts "eco: round $round, [repair_design_beside_diodes 8] nets over the fanout limit only with their diodes held"
   unset_dont_use [get_lib_cells sg13g2_dlygate*]
-  repair_timing -hold -hold_margin 0.03 -setup_margin $hold_setup_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
   set_dont_use [get_lib_cells sg13g2_dlygate*]
   puts "eco: round $round, [repair_design_beside_diodes 8] nets over the fanout limit only with their diodes held"
 
@@ -757,7 +779,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
 
   # Repair the hold that the larger cells lose.
   unset_dont_use [get_lib_cells sg13g2_dlygate*]
-  repair_timing -hold -hold_margin 0.03 -setup_margin $hold_setup_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
   set_dont_use [get_lib_cells sg13g2_dlygate*]
   report_corners "eco: round $round, after repair, on the old extraction"
 
