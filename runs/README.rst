@@ -295,6 +295,16 @@ completeness only. "Not run" means the run did not reach that measurement.
      - 0; 0 router violations; no open net; no antenna net, slew or load miss
      - 1,040 NW.b1 markers inside the SRAMs (``tool:`` row), no other marker
      - 2,434,087 um\ :sup:`2` of cells
+   * - r28a
+     - r27's build folder to the detailed route; ECO with the flow of ec758f4 (constraints read after the
+       extraction, diode-only fanout nets held, slow stages strengthened)
+     - ECO round 3, stopped in ``repair_design`` (RSZ-0074); the database was deleted
+     - +0.102 (ECO, after rounds 1 and 2)
+     - 0 (ECO)
+     - -0.008 at fast (ECO, after round 2)
+     - 0; 0 router violations; no antenna net, slew or load miss after round 2
+     - not run
+     - not run
 
 The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
 checks, r04 fenced placement (a step back, whose fences were taken out again), r05 the placement of
@@ -314,7 +324,8 @@ r24 the clean build to GDS with the flow's constraints corrected, the scan tails
 split into copies of eight and the ECO stage's antenna fixes, with r25, the first build with the designed
 distribution (described in the r24 record). r25 and r25b take that build through the ECO stage, and r25b
 through a whole sign-off run (``r25_eco_clock_opens.rst``). r26 and r27 are the ECO stage that routes in full,
-which keeps the wide-rule clock nets whole (``r26_full_route_eco.rst``). Records of single checks stand beside them:
+which keeps the wide-rule clock nets whole (``r26_full_route_eco.rst``), and r28 the ECO stage that converges
+on setup (``r28_eco_convergence.rst``). Records of single checks stand beside them:
 ``reset_x_check.rst``, ``grid_sources.rst``, ``eco_antenna_slew.rst`` and ``mutant_survivors.rst``.
 
 
