@@ -305,6 +305,16 @@ completeness only. "Not run" means the run did not reach that measurement.
      - 0; 0 router violations; no antenna net, slew or load miss after round 2
      - not run
      - not run
+   * - r28b
+     - r27's build folder to the detailed route; ECO, final and GDS with the flow of 680dafb (hold repair aimed
+       at 0.06 ns, three rounds)
+     - GDS, whole sign-off run (SIGNOFF FAIL, 27 groups passed; slack failed only on the stale pending row, drc open)
+     - +0.131 (sign-off)
+     - 0 (sign-off)
+     - +0.0146 at fast (sign-off, at an SRAM data input)
+     - 0; 0 router violations; no open net; no antenna net, slew or load miss
+     - 1,040 NW.b1 markers inside the SRAMs (``tool:`` row), no other marker
+     - 2,431,869 um\ :sup:`2` of cells
 
 The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
 checks, r04 fenced placement (a step back, whose fences were taken out again), r05 the placement of

@@ -102,4 +102,119 @@ Changes after r28a:
 - Each round's database is kept beside the stage's, since make deletes the stage's database when a round
   fails.
 
-r28b reruns the ECO stage from the same detailed route. Its figures follow when the run is complete.
+r28b reruns the ECO stage from the same detailed route (2 hours 45 minutes, alone on eight cores but for a CI
+run beside it for 25 minutes). The stage's own figures, slow corner for setup; ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - r28b
+   * - Start, on the detailed route's extraction: setup, hold at fast
+     - -0.153, -0.005
+   * - Round 1 repairs on the old extraction
+     - 15 slow stages strengthened (7 resized, 8 buffered); 39 nets held; no buffer for fanout; 127 hold cells
+       for 104 endpoints; 6 cells resized for setup; 6 drivers strengthened for slew or load; 163 new or
+       resized cells
+   * - Round 1, full route and two antenna rounds, extracted: setup, hold, slews, loads
+     - **+0.119**, +0.025, 0, 2
+   * - Round 2 repairs
+     - 8 slow stages; 74 nets held; 34 hold cells; 2 drivers strengthened; 44 new or resized cells
+   * - Round 2, incremental route, extracted
+     - **+0.131**, +0.058, 1, 0
+   * - Round 3 repairs
+     - 0 slow stages; 1 buffer for the slew; 2 hold cells; 3 new or resized cells
+   * - Round 3, incremental route, extracted
+     - **+0.131**, +0.015, 0, 0; no antenna net, and no net extracted in part
+
+The stage ended after its third round with setup, hold, slews, loads and antennas met on its own extraction.
+The hold margin did its work, but the routes still move hold by up to 0.043 ns from round to round (+0.058 to
++0.015 ns in round 3, whose incremental route took every net on an SRAM pin again).
+
+``make check-clock`` on r28b's ECO database with its extraction (``runs/r28/check_clock_r28b.txt``): insertion
+delay 2.533 ns, skew 0.580 ns, every SRAM at most 0.207 ns ahead of its channel registers; all pass.
+
+Sign-off of r28b
+----------------
+
+``signoff run signoff/bonito_hcf.toml --record -j 8`` in r28b's checkout (commit 680dafb), on the final
+database; the console excerpt is ``runs/r28/signoff_whole_r28b_excerpt.txt``. Every timing figure is met, and
+the flow's last figures equal sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - ``func``, slow
+     - +0.131 (``u_axi_slave/req_addr[5]`` to ``u_registers/ack_rdata[9]``)
+     - +0.178
+   * - ``func``, typical
+     - +1.492
+     - +0.087
+   * - ``func``, fast
+     - +2.144
+     - +0.0146 (``u_builder/record_q[121]`` to an SRAM data input, ``u_lambda_store/u_sram_hi`` A_DIN[58])
+   * - ``shift``, slow / typical / fast
+     - +23.853 / +26.098 / +27.319
+     - +0.178 / +0.087 / +0.0145
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r27
+     - r28b
+   * - Setup WNS at slow, endpoints missed
+     - -0.304 ns, 13
+     - +0.131 ns, 0
+   * - Hold WNS at fast
+     - -0.0016 ns
+     - +0.0146 ns
+   * - ECO's own figures at its end (setup, hold)
+     - -0.304, +0.032 (the port budgets referred to another register)
+     - +0.131, +0.015
+   * - Standard-cell area after routing
+     - 2,434,087 um\ :sup:`2` (50.1% above synthesis)
+     - 2,431,869 um\ :sup:`2` (50.0%), ``runs/r28/area_classes_r28b.txt``
+   * - Repair buffers, hold cells, diodes (cells)
+     - 15,368, 938, 720
+     - 15,162, 1,025, 590
+   * - Clock insertion, skew, SRAM lead (``make check-clock``)
+     - 2.518, 0.562, 0.197 ns
+     - 2.533, 0.580, 0.207 ns
+
+The verdict was SIGNOFF FAIL with 27 groups passed. Slack failed on one item only, the pending row of r27's
+misses: ``nothing fails under the pending row bonito_hcf:slack: remove the row``. Drc stayed open on its
+``tool:`` row with the same 1,040 NW.b1 markers inside the SRAM outlines and no other marker, and
+``make check-wells`` passed on r28b's GDS. The row is removed from ``signoff/pending``, and a second whole run
+on the same databases, with the pending list as committed now, was started.
+
+Own checks on r28b's databases, in its checkout (``runs/r28/own_checks_r28b_status.txt``): ``make check-clock``,
+``scan-shift``, ``reset-x`` (each reset alone and both together), ``check-floorplan``, ``check-wells``,
+``area-classes`` and, once the two-copy top's grid was built, ``check-supply-sources`` all passed. ``make views``
+and ``make correlate`` passed on r28b's views: the chain path's setup slack from the models is within +0.044,
++0.029 and +0.017 ns of flat timing at slow, typical and fast, and hold within 0.003 ns.
+
+The two-copy top on r28b's views, ``signoff run signoff/bonito_pair.toml --only`` with every group but drc
+(``runs/r28/signoff_pair_r28b_excerpt.txt``): 25 groups passed, setup +0.237 ns and hold +0.088 ns. Open are
+sdc (the ``tool:`` row for a top without registers: chain_in_data [2.015, 4.515] ns), lvs (10 of 11 items,
+inside/bonito_hcf, since the macro has no run that says SIGNOFF PASS) and levels (the same cause).
+
+Mutant survivors: the macro's draw left survivors 4, 14 (all) and 95 (control), each argued equivalent in
+``runs/mutant_survivors.rst``; survivor 97 of that record was caught this time. The pair's draw left 0, 7, 19
+(all) and 96 (control). Survivor 96 is the change that the record lists as the pair's survivor 94
+(``bonito_candidate_builder.sv:795``, ``pion_index`` loading in every state) under another number; 105 was
+caught. The pair's survivor 0 still moves an internal cycle that the specification does not bound.
+
+Not run or not checked
+----------------------
+
+- ``make check-drc-deep`` was not run on r28b's pair GDS (over three hours), so the pair's drc ``tool:`` row
+  rests on its pass on the r13 pair.
+- r28b is not a build from one clean checkout: its detailed route is r27's, from ``make droute`` at commit
+  5470470, whose stage inputs are the same at commit 680dafb. ``make signoff`` from a clean checkout, the
+  release run and ``signoff run --release`` were not run.
+- The ECO's routes move hold by up to 0.043 ns from round to round. Sign-off's hold at fast (+0.0146 ns) is
+  therefore thinner than the 0.06 ns that the repair aims for, and another build could land below 0.
