@@ -5,8 +5,14 @@ Bonito-HCF is delivered as one hard macro, ``bonito_hcf``, of 2,101.92 x 2,623.3
 the processor holds eight copies side by side from west to east. The copies pass results to each other by
 abutment, and they reach the rest of the chip through their north and south edges.
 
-The figures in these notes come from the views of run r24, a clean build by ``make`` with the flow of commit
-0cb7e95, which is routed but not signed off. Where a figure comes from another run, the text names it.
+The figures in these notes come from run r28b, which ``make`` built from an empty build folder through detailed
+route with the flow of commit 5470470, and through the ECO, final and GDS stages with the flow of commit 680dafb.
+Where a figure comes from another run, the text names it.
+
+The macro is routed but not signed off. Its whole sign-off run passed 27 groups and ended in SIGNOFF FAIL, with
+``slack`` failed and ``drc`` open. Setup and hold are met in that run (+0.131 ns at slow and +0.015 ns at fast),
+and ``slack`` failed only because the project's list of pending misses still held the row of an earlier run's
+slack miss. ``drc`` is open on 1,040 markers of the kit's NW.b1 well rule.
 
 Placement and abutment
 ----------------------
@@ -37,12 +43,11 @@ two abutted copies connect pin to pin with no routing.
      - 206.22 um
 
 Offsets are to the centre of the pin. Each pin is 0.24 um tall and reaches 0.60 um in from its edge. All 114
-pairs match in the LEF of r24, as they did in those of r13 and r21c. Tie ``chain_in_valid`` and
-``chain_in_data`` of the westmost copy low, and return credits to the eastmost copy's ``chain_out_credit`` as
-*Bonito-HCF interface*, Chain, describes.
+pairs match in the LEF of r28b. Tie ``chain_in_valid`` and ``chain_in_data`` of the westmost copy low, and
+return credits to the eastmost copy's ``chain_out_credit`` as *Bonito-HCF interface*, Chain, describes.
 
 The track input pins lie on the south edge, and the AXI, clock, reset and scan pins on the north edge, all on
-Metal2 (253 pins in r24). The LEF obstructs Metal1 to Metal5 over the whole macro. TopMetal1 carries the
+Metal2 (253 pins in r28b). The LEF obstructs Metal1 to Metal5 over the whole macro. TopMetal1 carries the
 macro's supply pins, and TopMetal2 is left to the chip.
 
 Clock pins
@@ -76,7 +81,7 @@ divider in ``shift`` and drive ``aclk`` from the test clock that drives ``clk``.
 The macro's clock latency is in its Liberty views. Each view gives each clock pin the earliest and the latest
 arrival at a clocked pin inside the macro (its ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, rising
 edge), and the latency file beside it gives the mean arrival at the registers, from which the port budgets
-count. In r24:
+count. In r28b:
 
 .. list-table::
    :header-rows: 1
@@ -87,27 +92,30 @@ count. In r24:
      - ``aclk`` earliest / latest
      - ``aclk`` mean
    * - slow (1.08 V, 125 C)
-     - 2.639 / 3.706 ns
-     - 2.915 ns
-     - 3.218 / 3.229 ns
-     - 3.223 ns
+     - 1.830 / 2.382 ns
+     - 2.0147 ns
+     - 1.954 / 1.969 ns
+     - 1.9626 ns
    * - typical (1.20 V, 25 C)
-     - 1.708 / 2.494 ns
-     - 1.882 ns
-     - 2.028 / 2.037 ns
-     - 2.032 ns
+     - 1.194 / 1.603 ns
+     - 1.3199 ns
+     - 1.281 / 1.297 ns
+     - 1.2897 ns
    * - fast (1.32 V, -40 C)
-     - 1.185 / 1.791 ns
-     - 1.308 ns
-     - 1.404 / 1.412 ns
-     - 1.407 ns
+     - 0.837 / 1.154 ns
+     - 0.9293 ns
+     - 0.913 / 0.931 ns
+     - 0.9225 ns
 
-The latest arrival of ``clk`` at slow exceeds the specification's limit on insertion delay. The project's own
-clock check on r24's ECO database, with its slow extraction, reads an insertion delay of 3.923 ns and a skew of
-1.120 ns, against 2.7 ns and 0.6 ns, and four SRAMs are clocked 0.49 to 0.75 ns ahead of their channel
-registers, against 0.3 ns. The flow has since adopted a designed clock distribution (run r23, commit d096fda).
-On its own detailed route it read an insertion delay of 2.435 ns, a skew of 0.490 ns and an SRAM lead of at
-most 0.284 ns, but it has not yet been through a whole build.
+The clock tree meets the specification's three clock targets. The project's own clock check times every
+register and SRAM clock pin of both clocks on r28b's routed ECO database, with that database's slow extraction,
+and reads an insertion delay of 2.533 ns against 2.7 ns and a skew of 0.580 ns against 0.6 ns. No SRAM is
+clocked more than 0.207 ns ahead of its channel registers, against 0.3 ns.
+
+The check's insertion delay is higher than the latest ``clk`` arrival of the slow view (2.382 ns). The check
+times the clock with the macro's functional constraints, which derate every delay by 5% late and drive each
+clock pin from an sg13g2_buf_8 cell. The Liberty arcs carry neither, because your chip applies its own derates
+and drives the pin from its own tree. The derate alone brings 2.382 ns to 2.501 ns.
 
 Resets
 ------
@@ -176,8 +184,8 @@ The static drop limit of 3% of the supply is shared between the two levels, sinc
      - Measured
    * - Inside the macro, from the TopMetal1 pins
      - 2%
-     - 0.22% on each rail (2.59 mV on VDD and 2.62 mV on VSS) at 1.20 V with the workload's 206 mW (r24
-       sign-off run, each TopMetal1 strap fed at every crossing of the test top's TopMetal2 straps)
+     - 0.19% on VDD (2.29 mV) and 0.17% on VSS (2.05 mV) at 1.20 V with the workload's 164 mW (r28b sign-off
+       run, each TopMetal1 strap fed at every crossing of the test top's TopMetal2 straps)
    * - The chip's grid, to the TopMetal1 pins
      - 1%
      - 0.11% on VDD and 0.10% on VSS in the test top's grid (two-copy top on the r13 views)
@@ -189,6 +197,9 @@ The macro's figure holds for a TopMetal2 grid with a VDD and a VSS strap at leas
 copies, and a coarser grid raises it. Your grid must keep its own drop, from the pads to every crossing over a
 copy, within 1%.
 
+The test top's sign-off run on the r28b views passes its drop check as well, but its copies draw no power there,
+so that run does not measure the chip grid's share.
+
 Scan and test mode
 ------------------
 
@@ -199,7 +210,7 @@ Full scan uses eight chains, each from ``scan_in[i]`` to ``scan_out[i]``, and no
 
    * - Chains
      - Clock
-     - Flops in each (r24)
+     - Flops in each (r28b)
    * - 0 to 6
      - ``clk``
      - 2,364 to 2,368 (chains 0 and 1: 2,368, chain 4: 2,364, the others 2,367)
@@ -214,7 +225,7 @@ you shift. In functional use hold both ``scan_en`` and ``test_mode`` low.
 
 Every chain ends on a flop with a reset, so each ``scan_out`` is known after its own domain's reset in
 functional use. The flow stitches the chains this way from commit 84ee204 on, and ``make reset-x`` checks it on
-the routed netlist with each reset alone and with both together. It passes on r24.
+the routed netlist with each reset alone and with both together. It passes on r28b.
 
 Views
 -----
@@ -223,7 +234,7 @@ Views
 file is also a target of its own (``make build/views/bonito_hcf.slow.lib``, for example). ``VIEW_DB`` selects
 another database and ``VIEWS_DIR`` another folder. Views written from an earlier stage have estimated
 parasitics, and their figures are estimates. The line of each corner's log that counts the drivers without
-full parasitics must read zero for a view of the routed block, as it does in r24.
+full parasitics must read zero for a view of the routed block, as it does in r28b.
 
 .. list-table::
    :header-rows: 1
@@ -437,7 +448,7 @@ hold, each including the clock's own uncertainty).
 The chain path between the copies is timed twice. Sign-off times the top with each copy as its Liberty view,
 and ``make flat-timing`` times the same layout flat from the netlists and parasitics of both levels.
 ``make correlate`` runs both at every corner, one corner to a session, and fails when the chain path's setup
-or hold slack differs between them by more than 3% of the period (0.214 ns). On the r24 views the chain path's
+or hold slack differs between them by more than 3% of the period (0.214 ns). On the r28b views the chain path's
 slack reads as follows.
 
 .. list-table::
@@ -449,26 +460,27 @@ slack reads as follows.
      - Hold, views / flat
      - Difference
    * - slow
-     - 3.908 / 3.867 ns
-     - +0.041 ns
-     - 0.698 / 0.698 ns
-     - +0.000 ns
+     - 4.497 / 4.453 ns
+     - +0.044 ns
+     - 0.521 / 0.523 ns
+     - -0.002 ns
    * - typical
-     - 5.074 / 5.047 ns
-     - +0.027 ns
-     - 0.397 / 0.394 ns
+     - 5.441 / 5.412 ns
+     - +0.029 ns
+     - 0.298 / 0.295 ns
      - +0.003 ns
    * - fast
-     - 5.694 / 5.678 ns
-     - +0.016 ns
-     - 0.236 / 0.234 ns
-     - +0.002 ns
+     - 5.950 / 5.933 ns
+     - +0.017 ns
+     - 0.167 / 0.164 ns
+     - +0.003 ns
 
-The test top has been built on the r24 views. Its sign-off run with every group but DRC and LVS passed 25
-groups, with a setup slack of +0.113 ns and a hold slack of +0.098 ns. Two groups are open. In ``sdc`` the
-top's port delays, which add each copy's clock latency, fall outside the range that the check expects against
-the mean clock arrival, and ``levels`` waits for a whole sign-off run of the macro itself. DRC and LVS of the
-top have not been run on these views.
+The test top has been built on the r28b views. Its sign-off run with every group but DRC passed 25 groups,
+with a setup slack of +0.237 ns at slow and a hold slack of +0.088 ns at fast. Three groups are open. In ``sdc``
+the top's port delays, which add each copy's clock latency, fall outside the range that the check expects
+against the mean clock arrival. LVS passes 10 of its 11 items, but it cannot take the macro inside as clean, and
+``levels`` cannot accept the macro's GDS, until a whole sign-off run of the macro itself has passed. DRC of the
+top has not been run on these views.
 
 Building the test top
 ^^^^^^^^^^^^^^^^^^^^^
