@@ -9,10 +9,10 @@ The figures in these notes come from run r28b, which ``make`` built from an empt
 route with the flow of commit 5470470, and through the ECO, final and GDS stages with the flow of commit 680dafb.
 Where a figure comes from another run, the text names it.
 
-The macro is routed but not signed off. Its whole sign-off run passed 27 groups and ended in SIGNOFF FAIL, with
-``slack`` failed and ``drc`` open. Setup and hold are met in that run (+0.131 ns at slow and +0.015 ns at fast),
-and ``slack`` failed only because the project's list of pending misses still held the row of an earlier run's
-slack miss. ``drc`` is open on 1,040 markers of the kit's NW.b1 well rule.
+The macro is routed but not signed off. Its whole sign-off run passed 28 groups and ended in SIGNOFF OPEN,
+with setup and hold met (+0.131 ns at slow and +0.015 ns at fast). Only ``drc`` is open, on 1,040 markers of
+the kit's NW.b1 well rule inside the SRAM layouts, which the project's own well check on the same GDS does not
+find.
 
 Placement and abutment
 ----------------------

@@ -308,7 +308,7 @@ completeness only. "Not run" means the run did not reach that measurement.
    * - r28b
      - r27's build folder to the detailed route; ECO, final and GDS with the flow of 680dafb (hold repair aimed
        at 0.06 ns, three rounds)
-     - GDS, whole sign-off run (SIGNOFF FAIL, 27 groups passed; slack failed only on the stale pending row, drc open)
+     - GDS, whole sign-off run (SIGNOFF OPEN, 28 groups passed, drc open on its ``tool:`` row; a first run read SIGNOFF FAIL only on the stale pending row of r27's slack)
      - +0.131 (sign-off)
      - 0 (sign-off)
      - +0.0146 at fast (sign-off, at an SRAM data input)

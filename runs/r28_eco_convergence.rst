@@ -188,8 +188,12 @@ the flow's last figures equal sign-off's:
 The verdict was SIGNOFF FAIL with 27 groups passed. Slack failed on one item only, the pending row of r27's
 misses: ``nothing fails under the pending row bonito_hcf:slack: remove the row``. Drc stayed open on its
 ``tool:`` row with the same 1,040 NW.b1 markers inside the SRAM outlines and no other marker, and
-``make check-wells`` passed on r28b's GDS. The row is removed from ``signoff/pending``, and a second whole run
-on the same databases, with the pending list as committed now, was started.
+``make check-wells`` passed on r28b's GDS. The row is removed from ``signoff/pending``.
+
+A second whole run on the same databases, with the pending list as committed now
+(``signoff run signoff/bonito_hcf.toml --record -j 7 --out build/signoff/bonito_hcf_rerun``, excerpt in
+``runs/r28/signoff_rerun_r28b_excerpt.txt``), ended in SIGNOFF OPEN with 28 groups passed and only drc open: slack passed all 42 items, and drc read the
+same 1,040 NW.b1 markers and no other.
 
 Own checks on r28b's databases, in its checkout (``runs/r28/own_checks_r28b_status.txt``): ``make check-clock``,
 ``scan-shift``, ``reset-x`` (each reset alone and both together), ``check-floorplan``, ``check-wells``,
@@ -200,7 +204,9 @@ and ``make correlate`` passed on r28b's views: the chain path's setup slack from
 The two-copy top on r28b's views, ``signoff run signoff/bonito_pair.toml --only`` with every group but drc
 (``runs/r28/signoff_pair_r28b_excerpt.txt``): 25 groups passed, setup +0.237 ns and hold +0.088 ns. Open are
 sdc (the ``tool:`` row for a top without registers: chain_in_data [2.015, 4.515] ns), lvs (10 of 11 items,
-inside/bonito_hcf, since the macro has no run that says SIGNOFF PASS) and levels (the same cause).
+inside/bonito_hcf, since the macro has no run that says SIGNOFF PASS) and levels (the same cause). After the
+macro's second whole run, ``--only levels`` read ``build/signoff/bonito_hcf_rerun/report.json says OPEN``
+(``runs/r28/signoff_pair_levels_r28b_excerpt.txt``).
 
 Mutant survivors: the macro's draw left survivors 4, 14 (all) and 95 (control), each argued equivalent in
 ``runs/mutant_survivors.rst``; survivor 97 of that record was caught this time. The pair's draw left 0, 7, 19

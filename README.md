@@ -18,12 +18,10 @@ south.*
 
 **Not signed off.** The RTL is frozen at commit e9a371e. The latest run is r28b: `make` from an empty build
 folder through detailed route (commit 5470470, whose stage inputs are unchanged since), then the ECO, final and
-GDS stages of commit 680dafb. In its whole sign-off run every timing figure is met (setup +0.131 ns at slow,
-hold +0.015 ns at fast) and 27 groups passed. Slack still failed on one item: the pending row of the earlier
-runs' setup and hold misses, under which nothing fails any more, so the row is removed. The only other open group
-is the DRC `tool:` row: the check reads NW.b1 markers inside the kit's SRAM layouts, and `make check-wells`,
-which stands in, passed on r28b's GDS. A second whole run on the same databases, with the row removed, is not
-yet complete. The release run and the tag `v1.0` have not been made (see below).
+GDS stages of commit 680dafb. Its whole sign-off run ends in SIGNOFF OPEN with 28 groups passed and every timing
+figure met (setup +0.131 ns at slow, hold +0.015 ns at fast). The one open row is the DRC `tool:` row: the check
+reads NW.b1 markers inside the kit's SRAM layouts, and `make check-wells`, which stands in, passed on r28b's
+GDS. The release run and the tag `v1.0` have not been made (see below).
 
 ## Targets and results
 
@@ -59,7 +57,7 @@ another run.
 | Mutants caught, all modules / control | at least 85% / 70% | 93% / 95%; each survivor argued in `runs/mutant_survivors.rst` | r28b, whole sign-off run |
 | Timing models | Liberty at slow, typical and fast with the clock latency | written, one session a corner | r28b views |
 | Chain-path slack, views against flat timing of the two-copy top | within 0.214 ns at each corner | +0.044 / +0.029 / +0.017 ns at slow / typical / fast | r28b views, `make correlate` |
-| Whole sign-off run of the macro | SIGNOFF PASS | SIGNOFF FAIL, 27 groups passed: slack failed only on the stale pending row of earlier misses, drc open on its `tool:` row | r28b |
+| Whole sign-off run of the macro | SIGNOFF PASS | SIGNOFF OPEN, 28 groups passed; drc open on its `tool:` row (a first run read SIGNOFF FAIL only on the stale pending row of earlier misses) | r28b |
 | Sign-off run of the two-copy top | SIGNOFF PASS | every group but drc run: 25 passed; sdc (`tool:`), levels and lvs open, the last two because the macro has no SIGNOFF PASS | r28b views, `--only` runs |
 
 ## What is closed and what is open
