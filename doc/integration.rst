@@ -142,14 +142,16 @@ together. Both clocks must run while either reset is low.
      - ``aclk``
      - 4 ``aclk`` cycles
      - Clears the AXI slave and the access crossing. An access in progress is abandoned without a response, as
-       AXI4 requires of a master that is reset with its slave, and a write that had already reached the core has
-       acted once. The core, its events, its configuration and its counters are kept.
+       AXI4 requires of a master that is reset with its slave, and a write whose address and data handshake
+       took place at an ``aclk`` edge before ``aresetn`` fell has acted once, and any other access in progress
+       has not acted. The core, its events, its configuration and its counters are kept.
 
 Each reset pin passes a two-flop synchronizer on its own clock, which asserts and releases on a rising edge,
 and the core's reset passes three more ``clk`` stages after it. A record can therefore still leave on
-``chain_out`` up to the fifth ``clk`` edge after ``rst_n`` falls, and it is a valid result. From the sixth edge
-after the fall to the fifth after the rise, ``trk_in_ready``, the AXI ready outputs, ``chain_out_valid`` and
-``chain_in_credit`` stay low. The full rules are in *Bonito-HCF specification*, Resets.
+``chain_out`` up to the fifth ``clk`` edge after ``rst_n`` falls, and it is a valid result. Such a record can
+belong to an event that then ends without its end-of-event record. From the sixth edge after the fall to the
+fifth after the rise, ``trk_in_ready``, the AXI ready outputs, ``chain_out_valid`` and ``chain_in_credit``
+stay low. The full rules are in *Bonito-HCF specification*, Resets.
 
 Power
 -----

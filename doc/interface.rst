@@ -209,9 +209,11 @@ Track input
 The upstream fitter sends an event as a sequence of records, the last with ``trk_in_last`` high. The
 handshake is valid/ready: a record moves at a rising ``clk`` edge at which both are high. ``trk_in_valid``
 must stay high and the record unchanged until it moves. ``trk_in_ready`` can fall while ``trk_in_valid`` is
-high. It is low during reset and while neither bank is free. A record of kind 3 (marker) stores nothing. It
-exists so that an empty event can be framed: a single marker record with ``last`` high is an empty event,
-which gives an end-of-event record with all counts 0.
+high. It is low during reset. When an event's last record moves while the other bank is still with the finder,
+the loader can take one more record, which waits in the loader, and ``trk_in_ready`` is then low until that
+bank is released. A record of kind 3 (marker) stores nothing. It exists so that an empty event can be framed:
+a single marker record with ``last`` high is an empty event, which gives an end-of-event record with all
+counts 0.
 
 Chain
 -----
@@ -223,10 +225,11 @@ credits, the depth of its neighbour's input FIFO, and sends only while it holds 
 of the row, the receiver must return credits in the same way. At the west end, ``chain_in_valid`` is tied low.
 
 The merge takes whole records from its input FIFO (chain traffic) and from its result buffer (local
-results). When both have a record waiting in the same cycle, it takes them in turn. The turn passes only in
-such a cycle, and the first one after reset goes to the chain. When only one has a record, that one goes. A record from ``chain_in`` that meets an empty
-input FIFO, a free output register and a credit reaches ``chain_out`` three cycles after it is taken from
-the pins: input register, merge register, output register.
+results). When both have a record waiting in the same cycle, it takes them in turn. The turn passes only when
+the merge takes a record while both wait, and the first turn after reset goes to the chain. When only one has
+a record, that one goes. A record from ``chain_in`` that meets an empty input FIFO, a free output register and
+a credit reaches ``chain_out`` three cycles after it is taken from the pins: input register, merge register,
+output register.
 
 Records
 ^^^^^^^
@@ -325,13 +328,14 @@ The slave serves one access at a time. It raises ``axi_awready`` and ``axi_wread
 cycle, when both ``axi_awvalid`` and ``axi_wvalid`` are high and it is idle. It raises ``axi_arready`` for one
 cycle when ``axi_arvalid`` is high and it is idle. When a read and a write are both waiting in the same cycle,
 the read goes first. The access then crosses to the ``clk`` domain, where the core takes it at a ``clk`` edge,
-and returns its response, which is held until the master takes it. A read returns the register's value in the
-cycle in which the core takes it. A write acts at the next ``clk`` edge, which is the ``aclk`` edge that raises
-its response, so a read that follows the response always sees the write.
+and returns its response, which is held until the master takes it. The core takes an access in the ``clk``
+cycle after the ``aclk`` edge that accepts it, and a read returns the register's value in that cycle. A write
+acts at the next ``clk`` edge, which is the ``aclk`` edge that raises its response, so a read that follows the
+response always sees the write.
 
 Responses are OKAY, except for an access that a core reset interrupted (see *Bonito-HCF specification*,
-Resets), which is answered with SLVERR. An address that is not in the map reads as 0, and a write to it
-does nothing, both with OKAY. The two low address bits are ignored.
+Resets), which is answered with SLVERR, a read with data 0. An address that is not in the map reads as 0, and
+a write to it does nothing, both with OKAY. The two low address bits are ignored.
 
 All ready outputs are low while either internal reset is asserted.
 
@@ -376,8 +380,10 @@ The last column says what a write does while an event is in the block.
      - RO
      - 0
      - Bit 0 commit pending. Bit 1 finder busy, from the cycle after the finder takes an event until its
-       end-of-event record is written. Bit 2 bank A holds an event, bit 3 bank B holds an event, each from
-       the loader's closing of the event until the finder releases the bank.
+       end-of-event record is written. Bit 2 bank A holds an event, bit 3 bank B holds an event, each from the
+       second ``clk`` cycle after the loader closes the event, which is also the cycle in which an idle finder
+       takes the event, until the finder releases the bank. The first event after reset goes to bank A, and
+       the banks then alternate. Bits 31:4 read 0.
      - Nothing
    * - 0x0C
      - SECTOR
@@ -486,10 +492,10 @@ The addresses 0x38, 0x3C and 0x58 to 0xFC are not in the map. The counters are 3
 not saturate as the end-of-event fields do. Each count is registered where it enters the register block, so a
 counter takes its increment two ``clk`` cycles after the end-of-event record is written, after the loader
 sorts a dropped track or after the mass unit passes an Xi-minus candidate, and three cycles after the mass
-unit passes a Lambda. Every count of an event is therefore in its counter before the event's end-of-event
-record leaves on ``chain_out``. Because the Xi pass starts only after every pair of the Lambda pass has left
-the mass unit, LAMBDAS and LAMBDA_DROPPED hold every Lambda of an event before its first Xi-minus record
-leaves.
+unit passes a Lambda. Every count is therefore in its counter before the record that reports it leaves on
+``chain_out``, and every count of an event is in before its end-of-event record. Because the Xi pass starts
+only after every pair of the Lambda pass has left the mass unit, LAMBDAS and LAMBDA_DROPPED hold every Lambda
+of an event before its first Xi-minus record leaves.
 
 Configuration updates
 ^^^^^^^^^^^^^^^^^^^^^
@@ -528,12 +534,13 @@ Meeting cases
    * - Commit write while a commit is pending
      - The set stays pending and is copied once, at the next event's start.
    * - Local result and chain traffic at the merge
-     - They take turns, one record each. The turn passes only in a cycle in which both wait, and the first
-       such cycle after reset goes to the chain.
+     - They take turns, one record each. The turn passes only when the merge takes a record while both wait,
+       and the first turn after reset goes to the chain.
    * - Builder daughter read and pion stream on the bank port
      - The builder read goes first, and the pion stream waits one cycle.
    * - Loader and bank handover
-     - The loader writes only a bank that it owns. When it closes an event and the other bank is still with
-       the finder, ``trk_in_ready`` stays low until that bank is released.
+     - The loader writes only a bank that it owns. When an event's last record moves while the other bank is
+       still with the finder, the loader can take one more record, which waits in the loader, and
+       ``trk_in_ready`` is then low until that bank is released.
    * - Lambda record and Xi-minus record for the result buffer in the same cycle
      - The Lambda record is written first.

@@ -234,7 +234,10 @@ An event runs through the block in these steps. The numbers are for ``LANES`` = 
 1. The loader writes the event into the free track bank. Protons go upward from address 0 and pions
    downward from address 255. A record of kind "other" is dropped and counted. A proton or pion that finds
    all 256 places taken is dropped and counted as overflow. A marker record stores nothing. The record that
-   carries ``last`` closes the event, whatever its kind, and the loader hands the bank to the finder.
+   carries ``last`` closes the event, whatever its kind, and the loader hands the bank to the finder. The
+   loader sorts each record in the ``clk`` cycle after it moves, or, for a record that waits for a bank (see
+   *Bonito-HCF interface*, Track input), in the cycle in which that bank is released. The record that carries
+   ``last`` closes the event in that cycle.
 2. When the finder takes the event, which is also where its Lambda pass starts, the active configuration is
    loaded from the shadow registers if a commit is pending (see *Bonito-HCF interface*, Configuration
    updates), and the event keeps that configuration to its end. This happens for every event, so an empty
@@ -292,7 +295,7 @@ register, from which they enter the lanes, in order, once the enable returns.
 The same rule bounds what a stall costs. The flag falls as soon as the entries held after a cycle's writes are
 no more than the depth less ``LANES``, so the enable returns while the queue still holds pairs for the mass
 unit. With two lanes, a single pion that passes in no lane, between pions that pass in both, therefore costs
-the mass unit no cycle. A Lambda pass in which every fourth pion passes in no lane and every other pion in
+the mass unit no cycle. A Lambda pass in which every fourth pion passes in no lane and each of the others in
 both lanes lasts no longer than a pass of as many pairs in which every pion passes in both lanes, each counted
 from the event's last record to its end-of-event record with the block idle before the event.
 
@@ -337,7 +340,8 @@ follows the moment the finder takes it by the same number of cycles whatever its
 Cycle budget
 ^^^^^^^^^^^^
 
-For the reference event (64 protons, 128 pions, 16 Lambdas) with two lanes:
+For the reference event (64 protons, 128 pions, 16 Lambdas) with two lanes, of whose 8,192 Lambda-pass pairs
+61 to 93 pass the prefilter in the four events of the reference test case:
 
 .. list-table::
    :header-rows: 1
@@ -356,7 +360,9 @@ For the reference event (64 protons, 128 pions, 16 Lambdas) with two lanes:
      - about 5,320
 
 The next event loads into the other bank during this time, so the event period in a steady stream equals
-this total. The limit is 5,600 cycles.
+this total. The limit is 5,600 cycles. The budget holds while the mass unit keeps up with the lanes. The mass
+unit tests one pair a cycle, so when more pairs pass the prefilter than the Lambda pass has cycles (4,160),
+each one beyond that adds about one cycle to the period.
 
 Resets
 ------
@@ -397,8 +403,10 @@ reset is asserted, and restarts from that cleared state. This is what each reset
   takes it.
   The AXI slave accepts nothing more until the core's internal reset has been released.
 - ``aresetn`` alone clears the AXI slave and the access crossing. An access in progress is abandoned without
-  a response, as AXI4 requires of a master that is reset with its slave. An access whose write had already
-  reached the core has acted once. The core, its configuration and its counters are kept.
+  a response, as AXI4 requires of a master that is reset with its slave. A write whose address and data
+  handshake took place at an ``aclk`` edge before ``aresetn`` fell has acted once, and any other access in
+  progress has not acted. A response that is on the pins when ``aresetn`` falls is withdrawn at the second
+  ``aclk`` edge after the fall. The core, its configuration and its counters are kept.
 
 Every copy of a row shares one ``rst_n`` and one ``aresetn``, because the chain's credit count is only
 consistent when both ends of a link are reset together.
