@@ -315,6 +315,15 @@ completeness only. "Not run" means the run did not reach that measurement.
      - 0; 0 router violations; no open net; no antenna net, slew or load miss
      - 1,040 NW.b1 markers inside the SRAMs (``tool:`` row), no other marker
      - 2,431,869 um\ :sup:`2` of cells
+   * - r29
+     - ``make gds`` from a clean checkout of ecc1c5f into an empty build folder, on a machine with no earlier build
+     - GDS, whole sign-off run (SIGNOFF OPEN, 28 groups passed, drc open on its ``tool:`` row), own checks, views, test top
+     - +0.131 (sign-off)
+     - 0 (sign-off)
+     - +0.0145 at fast (sign-off, at an SRAM data input; 0.014548 in the figures, as in r28b)
+     - 0; 0 router violations; no open net; no antenna net, slew or load miss
+     - 1,040 NW.b1 markers inside the SRAMs (``tool:`` row), no other marker
+     - 2,431,869 um\ :sup:`2` of cells
 
 The records beside this table are titled by run: r01 first synthesis, r02 first placement, r03 function
 checks, r04 fenced placement (a step back, whose fences were taken out again), r05 the placement of
@@ -335,7 +344,8 @@ split into copies of eight and the ECO stage's antenna fixes, with r25, the firs
 distribution (described in the r24 record). r25 and r25b take that build through the ECO stage, and r25b
 through a whole sign-off run (``r25_eco_clock_opens.rst``). r26 and r27 are the ECO stage that routes in full,
 which keeps the wide-rule clock nets whole (``r26_full_route_eco.rst``), and r28 the ECO stage that converges
-on setup (``r28_eco_convergence.rst``). Records of single checks stand beside them:
+on setup (``r28_eco_convergence.rst``). r29 builds the macro from a clean checkout and reproduces r28b
+(``r29_clean_checkout.rst``). Records of single checks stand beside them:
 ``reset_x_check.rst``, ``grid_sources.rst``, ``eco_antenna_slew.rst`` and ``mutant_survivors.rst``.
 
 

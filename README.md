@@ -21,7 +21,10 @@ folder through detailed route (commit 5470470, whose stage inputs are unchanged 
 GDS stages of commit 680dafb. Its whole sign-off run ends in SIGNOFF OPEN with 28 groups passed and every timing
 figure met (setup +0.131 ns at slow, hold +0.015 ns at fast). The one open row is the DRC `tool:` row: the check
 reads NW.b1 markers inside the kit's SRAM layouts, and `make check-wells`, which stands in, passed on r28b's
-GDS. The release run and the tag `v1.0` have not been made (see below).
+GDS. Run r29 built the macro again with `make gds` from a clean checkout of commit ecc1c5f, whose flow is
+680dafb's, into an empty build folder, and reproduced r28b: the same ECO rounds, the same whole sign-off verdict
+and figures, and the same own checks, views and test-top results (`runs/r29_clean_checkout.rst`). The release
+run and the tag `v1.0` have not been made (see below).
 
 ## Targets and results
 
@@ -87,8 +90,8 @@ Open (each stands in `signoff/pending` with its figure):
   are a `tool:` row for a top without registers; its LVS and levels take the macro as clean only after a macro
   run that says SIGNOFF PASS.
 - The release run: `make signoff` from a clean checkout of the release commit, `signoff run --release` on each
-  level, and the tag `v1.0`. r28b was built from the detailed route of an earlier clean build, not from one
-  clean checkout.
+  level, and the tag `v1.0`. r29 was built from a clean checkout, but by `make gds` and the sign-off runs
+  and checks started by hand, not by one `make signoff`, and the test top's drc did not run.
 - Known weaknesses: one tie cell on the reset pin of each of the 15,887 flops without a reset (122,000 um2); the
   ECO can leave buffers whose loads the repairs took; the routes of each ECO round move hold by up to 0.043 ns,
   so hold at sign-off (+0.015 ns) is thinner than the repair's 0.06 ns aim. Older weaknesses are listed in
